@@ -1,0 +1,432 @@
+Proustite-CPE specification
+===========================
+
+Proustite-CPE estimates the symbol rate, carrier offset and modulation order
+of one captured channel for the acquisition controller. It captures frames of
+4,096 complex samples, applies a nonlinearity, transforms each frame with a
+memory-based radix-4 FFT and averages the power spectra of 1 to 1,024 frames.
+A peak search then finds the spectral line and the noise floor in a bin
+window. Three measurements run in turn (|x|^2, x^2 and x^4), and the result
+leaves on a 64-bit estimate bus. The block is one flat level named
+``proustite_cpe`` in IHP SG13G2, clocked at 100 MHz.
+
+This document is the specification. The ports, registers and the ring
+protocol are in the interface description (``doc/interface.rst``), and the
+reference model in ``model/`` implements every number format and scale law
+given here bit for bit.
+
+Names
+-----
+
+============================== =============================================
+item                           name
+============================== =============================================
+level, top module              ``proustite_cpe``
+ECO configuration              ``proustite_cpe_eco``
+main clock                     ``clk``, 10 ns
+ring clock                     ``ring_clk``, 40 ns, asynchronous to ``clk``
+modes                          ``func`` and ``shift`` (both clocks at 40 ns)
+corners                        ``slow_1p08V_125C``, ``typ_1p20V_25C``,
+                               ``fast_1p32V_m40C``
+sizing parameter               ``POINTS_PER_CYCLE`` (P), 4
+throughput figures             ``FIGURE frame_cycles`` and
+                               ``FIGURE points_per_cycle`` of the workload
+============================== =============================================
+
+Number formats
+--------------
+
+All samples and FFT data are two's complement. A complex word in a memory
+holds the real part (I) in bits 15:0 and the imaginary part (Q) in bits
+31:16.
+
+Two operations recur below and are defined once here.
+
+* ``round_shift(v, s)`` is ``v`` shifted right arithmetically by ``s`` bits
+  after adding ``2^(s-1)``, and ``v`` itself for ``s = 0`` (round half up).
+* ``sat16(v)`` clamps ``v`` to the range -32,767 to +32,767. The value
+  -32,768 never appears in the datapath, which keeps every magnitude within
+  15 bits.
+
+Nonlinearity
+------------
+
+The channelizer delivers 12-bit I and Q (``smp_i``, ``smp_q``). The
+nonlinearity unit forms one 16-bit complex word a sample, selected by the
+measurement that the frame belongs to.
+
+=========== ===================================================================
+measurement output (re, im)
+=========== ===================================================================
+0, |x|^2    ``(sat16(round_shift(I*I + Q*Q, 8)), 0)``
+1, x^2      ``a = sat16(round_shift(I*I - Q*Q, 8))``,
+            ``b = sat16(round_shift(2*I*Q, 8))``, output ``(a, b)``
+2, x^4      from ``(a, b)`` above: ``(sat16(round_shift(a*a - b*b, 14)),``
+            ``sat16(round_shift(2*a*b, 14)))``
+=========== ===================================================================
+
+Capture
+-------
+
+The capture buffer is four single-port 1024x32 banks. Sample n of a frame
+(n from 0 to 4,095, counted over accepted samples) is written to capture bank
+``n[11:10]`` at address ``n[9:0]``. A sample is accepted when ``smp_valid``
+is high, a run is active, the capture has a frame left to take for this run,
+and the banks are free. The banks are free from the start of a run, and again
+as soon as the first FFT pass has read the frame that they hold. Samples
+offered while the banks are not free are dropped and counted (``DROPPED``
+register, 16 bits, saturating, cleared at the start of a run).
+
+Frames are captured in the order in which they are processed: N frames for
+measurement 0, then N for measurement 1, then N for measurement 2. Each frame
+is captured with the nonlinearity of its own measurement and carries a tag
+with the measurement, a first-frame flag and a last-frame flag. The frame
+captured while measurement m is still being transformed may therefore
+already belong to measurement m+1.
+
+While a frame is captured, the capture control also forms its block maximum
+``M0``: the bitwise OR over all samples of ``v XOR (v >> 15)`` for both parts
+(``v`` as 16 bits). This is the magnitude of ``v`` for positive values and
+``|v| - 1`` for negative ones, and has the same bit length as the largest of
+them.
+
+FFT
+---
+
+The FFT is a 4,096-point radix-4 decimation-in-frequency transform computed
+in six passes, p = 1 to 6, with one butterfly per cycle (P = 4 points per
+cycle). Pass 1 reads the capture banks and writes the working banks, passes
+2 to 5 run in place in the working banks, and pass 6 reads the working banks
+and feeds the accumulator.
+
+Data placement
+~~~~~~~~~~~~~~
+
+Write element n (0 to 4,095) of the working array as six base-4 digits
+``d5 d4 d3 d2 d1 d0``. Element n is held in working bank
+``(d0 + d1 + d2 + d3 + d4 + d5) mod 4`` at address ``n[11:2]``. In pass p the
+four legs of a butterfly are the elements ``n_m = base + m * 4^(6-p)`` for m =
+0 to 3, where ``base`` has digit ``6-p`` equal to 0. The four legs always lie
+in four different banks, at addresses that may differ.
+
+Pass 1 reads its legs from capture bank m at address k, for butterfly k =
+0 to 1,023, because leg m is sample ``k + 1024 m``.
+
+Butterfly order
+~~~~~~~~~~~~~~~
+
+Within a pass, butterflies are issued at one a cycle in the order of a 10-bit
+counter j = 0 to 1,023. The counter's bits, taken as five base-4 digits
+``j4 j3 j2 j1 j0``, fill the five digit positions of ``base`` other than
+``6-p`` from the lowest upward: ``j0`` goes into the lowest free position,
+``j1`` into the next and so on. For pass 1 this gives base = j, for pass 6
+base = 4 j.
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+Every pass p has an input shift ``s_p`` from 0 to 3. With ``M`` the block
+maximum of the pass's input data (``M0`` of the capture for pass 1, the
+output maximum of pass p-1 otherwise) and ``b`` its bit length (0 for M = 0),
+``s_p = max(0, b - 12)``. Each input part is then ``round_shift(v, s_p)``,
+which lies within -4,096 and +4,096.
+
+The output maximum of a pass is the OR of ``v XOR (v >> 15)`` over both
+parts of all four outputs of all its butterflies, after the twiddle multiply.
+The frame exponent is ``E = s_1 + s_2 + ... + s_6`` (0 to 18).
+
+Butterfly
+~~~~~~~~~
+
+With the shifted inputs ``x0`` to ``x3``, the butterfly forms
+
+* ``y0 = x0 + x1 + x2 + x3``
+* ``y1 = x0 - j x1 - x2 + j x3``
+* ``y2 = x0 - x1 + x2 - x3``
+* ``y3 = x0 + j x1 - x2 - j x3``
+
+exactly. Every part of ``y`` lies within -16,384 and +16,384.
+
+Twiddle factors
+~~~~~~~~~~~~~~~
+
+In passes 1 to 5, output m (1 to 3) is multiplied by ``W = exp(-j 2 pi a /
+4096)`` with the angle index ``a = (m * k * 4^(p-1)) mod 4096``, where ``k``
+is ``base mod 4^(6-p)`` (the digits of ``base`` below position ``6-p``).
+Output 0 is never multiplied. In pass 6 all angles are 0 and the multipliers
+are bypassed.
+
+Each of the three twiddle units (one for each of m = 1, 2, 3) reads its own
+copy of the octant table. The table has 512 words; word ``i`` holds
+``C = min(round(32768 cos(2 pi i / 4096)), 32767)`` in bits 15:0 and
+``S = min(round(32768 sin(2 pi i / 4096)), 32767)`` in bits 31:16. The host
+loads it through the ring, and the three copies are written together.
+
+The twiddle unit folds the angle index into the first octant. With the
+octant ``o = a[11:9]`` and ``r = a[8:0]``, the reduced index is ``q = r``
+for even ``o`` and ``q = 512 - r`` for odd ``o``. Then
+
+* ``q = 0`` (``a`` a multiple of 1,024) is an exact unit twiddle,
+* ``q = 512`` (``a`` an odd multiple of 512) uses ``C = S = 23170``,
+* otherwise ``C`` and ``S`` are table word ``q``.
+
+The cosine and sine of the angle, ``c`` and ``s``, follow from the octant:
+
+=== ======= =======
+o   c       s
+=== ======= =======
+0   C       S
+1   S       C
+2   -S      C
+3   -C      S
+4   -C      -S
+5   -S      -C
+6   S       -C
+7   C       -S
+=== ======= =======
+
+and the product is ``re = round_shift(yr*c + yi*s, 15)``,
+``im = round_shift(yi*c - yr*s, 15)``. The exact unit twiddle passes the
+data unrounded: ``(yr, yi)`` for a = 0, ``(yi, -yr)`` for a = 1,024,
+``(-yr, -yi)`` for a = 2,048 and ``(-yi, yr)`` for a = 3,072.
+
+Output order
+~~~~~~~~~~~~
+
+Pass 6 leaves bin ``K`` at element ``n = digit_reverse(K)``, the base-4
+digit reversal over six digits. Leg m of pass-6 butterfly j is element
+``4 j + m`` and so bin ``K = 1024 m + digit_reverse5(j)``, where
+``digit_reverse5`` reverses the five base-4 digits of j. Bin K is accumulated
+in accumulator bank ``K[11:10] = m`` at address ``K[9:0]``.
+
+Power accumulation
+------------------
+
+Pass 6 forms the power of each bin, ``P = yr*yr + yi*yi`` (at most 2^29),
+from the butterfly outputs. The four accumulator lanes, one for each leg m,
+align it and add it to accumulator bank m.
+
+The reference exponent ``E_ref`` of a measurement is unset at its first
+frame and is set to ``E + 1`` by the first frame of the measurement whose
+capture maximum ``M0`` is not zero. With ``L = ceil(log2 N)`` (0 for N = 1,
+10 for N = 1,024), each frame's power is aligned as
+
+* ``A = 0`` while ``E_ref`` is unset,
+* ``A = round_shift(P, r)`` for ``r = L + 2 (E_ref - E) >= 0``,
+* ``A = min(P * 2^(-r), 2^32 - 1)`` for ``r < 0``.
+
+The first frame of a measurement writes ``A`` to every bin, and every later
+frame writes ``min(old + A, 2^32 - 1)``. A clamp in either place sets the
+saturation flag of the run. N frames of up to twice the reference amplitude
+stay below 2^32.
+
+Peak search
+-----------
+
+After the last frame of measurement m, the peak search reads the accumulator
+over the window of that measurement: ``W`` bins from bin ``S`` onward,
+modulo 4,096 (S from 0 to 4,095, W from 1 to 4,096). A bin ``b`` is in the
+window when ``(b - S) mod 4096 < W``.
+
+1. The line bin ``k`` is the first bin in window order with the largest
+   power. The scan also sums the powers of the window (``T``, 44 bits).
+2. The neighbours ``Pm = P[(k - 1) mod 4096]`` and
+   ``Pp = P[(k + 1) mod 4096]`` are read, inside or outside the window.
+3. The floor sum is ``F = T - P[k]`` less each neighbour that lies in the
+   window, and the floor count ``c`` is ``W - 1`` less the number of those
+   neighbours.
+4. The line passes its threshold ``H`` (unsigned Q8.8) when
+   ``P[k] * c * 256 > H * F``. This compares the line-to-floor ratio
+   ``P[k] / (F / c)`` with H without a divider.
+5. The line is interpolated from magnitudes. With ``b = isqrt(P[k])``, the
+   side is +1 and ``a = isqrt(Pp)`` when ``Pp >= Pm``, otherwise -1 and
+   ``a = isqrt(Pm)``. The offset is ``d = 0`` when ``a + b = 0``, otherwise
+   ``d = floor((128 a + a + b) / (2 (a + b)))``, which is ``64 a / (a + b)``
+   rounded, from 0 to 32. ``isqrt`` is the integer square root, rounded down.
+6. The line position is ``(64 k + side * d) mod 262144``, in 1/64 bin.
+
+For a tone between bins k and k+1 with a rectangular window,
+``a / (a + b)`` equals the tone's distance from bin k, so the line is exact
+to the resolution of 1/64 bin.
+
+Order and estimate
+------------------
+
+The symbol rate is the line position of measurement 0. The order is 2 if the
+line of measurement 1 passes threshold ``H2``, else 4 if the line of
+measurement 2 passes ``H4``, else unknown. The carrier offset is taken from
+the line of the deciding measurement as a signed position (``v = pos`` for
+``pos < 131072``, else ``pos - 262144``) and divided with rounding:
+``(v + 1) >> 1`` for order 2, ``(v + 2) >> 2`` for order 4 (arithmetic
+shifts), and 0 for an unknown order. Offsets are therefore unique within
+1,024 bins for order 2 and 512 bins for order 4.
+
+The estimate word is held on ``est_data`` and announced by a one-cycle
+``est_valid``. Its fields are in the interface description.
+
+Run sequence
+------------
+
+A run starts when the host writes the start bit of ``CONTROL`` with the
+octant tables loaded and the estimator not running. The start command
+carries the whole configuration (frames, windows, thresholds, stream
+enables) across to ``clk`` in one transfer, and the ``clk`` side holds that
+copy until the run ends. A run then proceeds as follows.
+
+1. The capture takes 3N frames in order, as fast as samples arrive and the
+   banks are free.
+2. The FFT transforms each captured frame, and pass 6 accumulates it. The
+   first frame of measurement m > 0 waits until the peak search, and the
+   stream if enabled, of measurement m - 1 have finished, because it
+   overwrites the accumulator.
+3. After the last frame of measurement m, the peak search runs over window
+   m. If the stream is enabled for m, the 4,096 bins are then streamed on the
+   ``spec_`` port in bin order, and the sequencer waits for the stream to end
+   however long ``spec_ready`` stays low.
+4. After measurement 2 (peak search and stream), the estimate is issued and
+   the state becomes done.
+
+A start while a run is active is ignored and flagged, and so is a table
+write. The state stays done until the next start or a reset of ``clk``.
+
+Timing of the FFT
+-----------------
+
+A pass takes at most 13 cycles from its first bank read to its last write
+beyond the 1,024 issue cycles, so a frame takes at most
+``6 x (4096 / P + 13) = 6,222`` cycles at P = 4. A pass starts only after the
+previous pass has written its last result, because its input shift comes
+from that pass's output maximum. The next frame's capture starts as soon as
+pass 1 has read the capture banks, and at the full sample rate it ends during
+passes 2 to 6. The sustained frame period at the full sample rate is
+therefore the FFT's frame time.
+
+Stages of passes 2 to 5, counted from the cycle in which butterfly j's bank
+addresses are registered:
+
+===== =====================================================
+cycle stage
+===== =====================================================
+0     registered bank addresses
+1     bank read, data registered at the macro
+2     read crossbar and input shift
+3, 4  butterfly adds, output maximum tap
+5, 6  twiddle multiply, then final add and rounding
+7     write crossbar, data registered at the bank
+8     bank write
+===== =====================================================
+
+Pass 1 adds two transport stages from the capture banks. Pass 6 runs cycles
+0 to 4 as above with the multipliers bypassed, then squares in cycle 5, sums
+in 6, aligns and transports in 7 and 8, adds in 9 and writes the accumulator
+in 10. Each accumulator lane counts the butterflies itself from the start of
+pass 6 and issues its read of the old sum early, so the old sum is waiting
+when the power word arrives. The FFT control carries an assertion that no
+pass exceeds 13 cycles from its first bank read to its last write.
+
+Every SRAM output is registered by a flop beside the macro, because the slow
+corner's read access is 7.4 ns for a 1024x32 bank and 6.4 ns for the octant
+table. About 1.5 ns is left for the wire after uncertainty, derate and setup.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` drives every unit except the ring node, which runs on ``ring_clk``.
+Configuration crosses to ``clk``, and status and results cross back, each by
+a toggle request and acknowledge behind two-flop synchronisers, with the
+data held stable in the sending domain while the request is open.
+
+Each reset pin has a synchroniser in its own domain (asynchronous assert,
+release after two edges). A reset of one domain alone clears that domain and
+idles both halves of every crossing without disturbing the other domain:
+
+1. Each domain synchronises the other domain's reset pin through two flops.
+   When it sees the other domain in reset, it stops taking transfers at once
+   and clears its own half of every crossing synchronously.
+2. A domain in reset keeps the request, acknowledge and held data that it
+   sends unchanged for a while, and clears them synchronously only after the
+   other domain has had time to stop: 24 ``clk`` cycles for the ``clk``
+   half, 4 ``ring_clk`` cycles for the ring half. A transfer that had
+   already reached the receiver is therefore applied whole or not at all.
+3. A domain's half of the crossings stays cleared for as long as either
+   condition holds, and both halves start again idle.
+
+The ring node refuses every command that needs ``clk`` while its half of
+the crossing is cleared, and answers that it was refused. A command in
+flight when the crossing is cleared is dropped and flagged, and the host
+repeats it. A crossing reset also sets the table address to 0 and marks the
+tables not loaded, so a start is refused until all 512 words have been
+loaded again. After every crossing reset the ``clk`` side sends its current
+status and last result again, and the ring side marks its copy of the status
+invalid until they arrive. A run that was active when ``clk`` was reset is
+flagged as aborted.
+
+Both reset pins must be held low for at least 8 ``ring_clk`` cycles (320 ns)
+with both clocks running. This covers the 24-cycle hold of the ``clk`` half
+(240 ns), the 4-cycle hold of the ring half and the synchronisers. No port
+accepts a transfer while the logic behind it is in reset: samples are taken
+only during a run, ``spec_valid`` and ``est_valid`` are low in reset, and
+the ring node forwards but decodes nothing while ``ring_clk`` is in reset.
+
+Clock gating
+------------
+
+Coarse clock gates (``sg13g2_slgcp_1`` behind ``cpe_clock_gate``) stop the
+capture, FFT, accumulator, peak-search and spectrum groups while they are
+idle. An SRAM is clocked by the OR of the enables of all its users:
+
+================ ==========================================================
+SRAMs            clock enabled while
+================ ==========================================================
+capture banks    a frame is captured, or pass 1 reads them
+working banks    the FFT runs
+octant tables    the FFT runs, or a table write is pending
+accumulator      pass 6 runs, the peak search runs, or the stream runs
+================ ==========================================================
+
+``scan_mode`` makes every gate transparent and holds both reset
+synchronisers released.
+
+Scan
+----
+
+Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` flops and chain
+7 the ``ring_clk`` flops, so no chain mixes clocks and no lockup latch is
+needed. No chain ends on a synchroniser's first stage. The chains are
+stitched by placement.
+
+Units
+-----
+
+================================ ============================================
+module                           job
+================================ ============================================
+``cpe_capture``                  pin registers, nonlinearity, frame counting
+                                 and tags, capture banks
+``cpe_nonlinearity``             |x|^2, x^2 or x^4 as 16-bit complex
+``cpe_fft``                      FFT control, crossbar, butterfly, twiddle
+                                 units, working banks and octant tables
+``cpe_fft_control``              pass sequencing, addresses, block exponent
+``cpe_bank_crossbar``            4x4 read and write crossbars, addresses
+                                 included
+``cpe_butterfly``                radix-4 butterfly with input shift and
+                                 output maximum
+``cpe_twiddle``                  octant table read, folding, complex multiply
+``cpe_accumulator``              four lanes, accumulator banks and their read
+                                 port
+``cpe_power_accumulate``         one lane: power, alignment, saturating
+                                 read-modify-write
+``cpe_peak_search``              line, floor, threshold test, interpolation
+``cpe_sequencer``                run sequence, order call, estimate
+``cpe_spectrum_output``          stream of 4,096 bins with a skid buffer
+``cpe_ring_node``                ring packets and register file (ring_clk)
+``cpe_ring_sync``                crossings between ring_clk and clk
+``cpe_sram_sp1024x32``,          wrappers of the kit's SRAMs
+``cpe_sram_tp1024x32``,
+``cpe_sram_sp512x32``
+``cpe_clock_gate``,              wrappers of the clock gate and of
+``cpe_sync``,                    synchronisers
+``cpe_reset_sync``
+================================ ============================================
+
+The signals between the units are given in ``doc/units.rst``.
