@@ -208,12 +208,14 @@ align it and add it to accumulator bank m.
 
 The reference exponent ``E_ref`` of a measurement is unset at its first
 frame and is set to ``E + 1`` by the first frame of the measurement whose
-capture maximum ``M0`` is not zero. With ``L = ceil(log2 N)`` (0 for N = 1,
+capture maximum ``M0`` is not zero, and that frame is already aligned with
+it. With ``L = ceil(log2 N)`` (0 for N = 1,
 10 for N = 1,024), each frame's power is aligned as
 
 * ``A = 0`` while ``E_ref`` is unset,
 * ``A = round_shift(P, r)`` for ``r = L + 2 (E_ref - E) >= 0``,
-* ``A = min(P * 2^(-r), 2^32 - 1)`` for ``r < 0``.
+* ``A = min(P * 2^(-r), 2^32 - 1)`` for ``r < 0``, a clamp when the product
+  exceeds 2^32 - 1.
 
 The first frame of a measurement writes ``A`` to every bin, and every later
 frame writes ``min(old + A, 2^32 - 1)``. A clamp in either place sets the
@@ -242,7 +244,10 @@ window when ``(b - S) mod 4096 < W``.
    side is +1 and ``a = isqrt(Pp)`` when ``Pp >= Pm``, otherwise -1 and
    ``a = isqrt(Pm)``. The offset is ``d = 0`` when ``a + b = 0``, otherwise
    ``d = floor((128 a + a + b) / (2 (a + b)))``, which is ``64 a / (a + b)``
-   rounded, from 0 to 32. ``isqrt`` is the integer square root, rounded down.
+   rounded. ``isqrt`` is the integer square root, rounded down. ``d`` lies
+   from 0 to 32 when the line is a true maximum, and up to 64 when the line
+   stands on a window edge and its neighbour outside the window is stronger,
+   so it needs 7 bits.
 6. The line position is ``(64 k + side * d) mod 262144``, in 1/64 bin.
 
 For a tone between bins k and k+1 with a rectangular window,
