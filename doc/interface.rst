@@ -56,8 +56,9 @@ Samples
 A sample is taken in every cycle in which ``smp_valid`` is high. Samples are
 accepted only during a run, while the capture banks are free. Samples
 offered during a run while the banks are full or being read by the first FFT
-pass are dropped and counted in ``DROPPED``. Samples offered outside a run
-are ignored and not counted.
+pass are dropped and counted in ``DROPPED``. Samples offered outside a run,
+and after the first FFT pass has read the run's last frame, are ignored and
+not counted.
 
 Estimate
 --------

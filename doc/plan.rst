@@ -75,7 +75,11 @@ is high, a run is active, the capture has a frame left to take for this run,
 and the banks are free. The banks are free from the start of a run, and again
 as soon as the first FFT pass has read the frame that they hold. Samples
 offered while the banks are not free are dropped and counted (``DROPPED``
-register, 16 bits, saturating, cleared at the start of a run).
+register, 16 bits, saturating, cleared at the start of a run). A sample is
+judged in the cycle after it is offered, in its pin register. The capture's
+part of a run ends when pass 1 has read the last of its 3N frames; samples
+offered after that, during the last peak search and stream, are ignored and
+not counted.
 
 Frames are captured in the order in which they are processed: N frames for
 measurement 0, then N for measurement 1, then N for measurement 2. Each frame
