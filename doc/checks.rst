@@ -1,0 +1,206 @@
+Project checks
+==============
+
+Proustite-CPE is signed off by the ``signoff`` command. A handful of
+properties that the command does not measure are checked by the project's
+own scripts in ``scripts/``: the scan chains are flushed in simulation, the
+control outputs are watched for unknown values after reset, and the
+utilization, the clock tree and the GDS are measured against the targets of
+the requirements. Each script reports its progress, ends on one line that
+starts with ``PASS`` or ``FAIL`` after its name, and exits non-zero on a
+failure. A script that cannot run (a missing tool, file or report section,
+or a line that it cannot parse) fails as well.
+
+Running the checks
+------------------
+
+The targets are in ``scripts/checks.mk``, which the top Makefile includes.
+Every target reads the flow's results in
+``build/orfs/results/ihp-sg13g2/proustite_cpe/base`` and writes into
+``build/checks``.
+
+=============================== ===================================== ===================================
+target                          input                                 run time seen
+=============================== ===================================== ===================================
+``check-x-after-reset``         RTL listed in ``design.json``         3 s
+``check-x-after-reset-netlist`` ``6_final.v``                         12 s on a placed netlist of 56,000
+                                                                      cells
+``check-scan-flush``            ``3_3_place_gp.odb``                  3 min at 56,000 cells, most of it
+                                                                      in the Verilator build
+``check-utilization``           ``3_3_place_gp.odb``                  2 s
+``check-clock-report``          ``6_final.odb`` and ``6_final.spef``  2 min at 56,000 cells (6 sessions)
+``check-no-topmetal2``          ``6_final.gds``                       1 s for a 10 MB GDS
+``checks-early``                x_after_reset, scan flush and
+                                utilization, after global placement
+``checks-final``                all six on the final layout
+``checks-tests-early``          the bad-input tests that need no
+                                clock tree
+``checks-tests``                every check on its bad input
+=============================== ===================================== ===================================
+
+You can point a target at another database or folder on the command line,
+for example ``make check-scan-flush CHECKS_PLACED_ODB=build/orfs/results/ihp-sg13g2/proustite_cpe/base/3_place.odb``.
+The variables are ``CHECKS_RESULTS``, ``CHECKS_PLACED_ODB``,
+``CHECKS_CTS_ODB``, ``CHECKS_FINAL_ODB``, ``CHECKS_FINAL_NETLIST``,
+``CHECKS_FINAL_SPEF`` and ``CHECKS_FINAL_GDS``. The tools run pinned to
+``CHECKS_CPUS`` (``0-3`` by default) with ``CHECKS_THREADS`` threads (4).
+The GDS check runs under ``$PYTHON_EXE``, which provides ``klayout.db``.
+
+Scan flush
+----------
+
+``scripts/scan_flush.py`` reads a placed database in OpenROAD and traces
+every chain with ``scripts/scan_chains.tcl``. A chain starts at
+``scan_in[n]``, follows each scan flop's ``Q`` to the next flop's ``SCD``
+through any buffers, delay cells and inverters, and must end on
+``scan_out[n]``. The trace fails on a fork, a cut, a loop, a flop whose
+``SCE`` is not driven from ``scan_en``, a chain whose flops are clocked from
+more than one port or from the wrong one, and a scan flop that is in no
+chain.
+
+=========== ============ =============================================
+chains      clock port   flops
+=========== ============ =============================================
+0 to 6      ``clk``      every ``clk`` flop, split evenly
+7           ``ring_clk`` every ``ring_clk`` flop
+=========== ============ =============================================
+
+The netlist is then written from the same database and simulated in
+Verilator. The standard cells come from the typical Liberty file of the PDK
+through Yosys ``read_liberty``, the SRAMs from the behavioural models of the PDK,
+and the clock gates from ``scripts/clock_gate_model.v``, because Yosys does
+not import the state table of ``sg13g2_slgcp_1``. The testbench
+(``scripts/scan_flush_tb.sv``) holds ``scan_mode`` and ``scan_en`` high and
+pulses both clocks together with a 40 ns period. Every chain receives the
+same pattern: ``0011`` twice, the marker ``1110100``, then ``0011`` until
+the longest chain has been passed with 64 cycles to spare. The flops start
+from random values.
+
+A chain passes when ``scan_out[n]`` repeats ``scan_in[n]`` exactly L cycles
+later over the whole record (inverted if the trace crossed an odd number of
+inverters), where L is the smallest such delay and equals the traced
+length. The marker makes the delay unique, so a wrong length cannot pass
+with the repeating part of the pattern.
+
+Four-state simulation after reset
+---------------------------------
+
+``scripts/x_after_reset.py`` runs ``scripts/x_after_reset_tb.sv`` in Icarus
+Verilog. Every input is driven to a known value from time zero. Both
+resets are held low for 8 ``ring_clk`` cycles, the minimum length, with
+``clk`` at 10 ns and ``ring_clk`` at 40 ns and offset by 7.3 ns. After
+release and 4 more ``ring_clk`` cycles, the testbench sends 400 ``clk``
+cycles of idle traffic: random samples on ``smp_*`` outside a run, a
+toggling ``spec_ready`` and ``scan_in``, and ring packets (reads of
+``IDENTITY``, ``STATUS``, ``FRAMES`` and ``TABLE_ADDRESS``, a write of
+``FRAMES``, a packet for another node and a packet cut short).
+
+The testbench samples the control outputs (``est_valid``, ``spec_valid``,
+``ring_out_strobe``, ``ring_out_data`` and ``scan_out``, the last in
+``func`` mode) at the falling edge of each clock, from 2 ``ring_clk``
+cycles into reset to the end, and counts every sample that holds an unknown
+bit.
+
+The check passes when every count is zero and the node has answered at
+least one ``IDENTITY`` read with ``0x43504531`` and response ``0x01``,
+which shows that the traffic reached the design. Unknown bits on
+``est_data``, ``spec_power`` and ``spec_bin`` are reported but not judged.
+
+Icarus cannot elaborate every construct of the RTL, so the RTL is first
+elaborated by Yosys (``read_slang``, ``proc``, ``opt_expr -mux_undef``)
+into plain Verilog. Note that this turns every ``if`` and ``case`` into
+multiplexers, so an unknown condition gives an unknown result where an RTL
+simulator would take the ``else`` branch. The simulation is therefore as
+pessimistic as a gate-level one. The SRAMs use the PDK models with
+``FUNCTIONAL`` defined, and the clock gate uses the PDK cell model. For a
+netlist, every cell comes from the Verilog models of the PDK, with a 100 ps
+delay added to each flop and latch output in a copy under ``build/checks``.
+Without it, flops behind the zero-delay clock tree sample data that has
+already changed in the same time step.
+
+Utilization
+-----------
+
+``scripts/utilization.tcl`` divides the standard-cell and macro area by the
+core area less the keep-out, which is the plan's definition. Fill and
+decap cells are left out. The keep-out is the hard placement blockage that
+covers the north-east corner of the core, and only its part inside the core
+is subtracted. The script prints the die, the core and the keep-out it
+used, and the figure over the whole core beside the plan's figure. It
+fails above 52% (``UTILIZATION_LIMIT`` in the environment changes the
+limit).
+
+Clock report
+------------
+
+``scripts/clock_report.py`` runs ``scripts/clock_report.tcl`` once for each
+mode (``func``, ``shift``) and corner (``slow_1p08V_125C``,
+``typ_1p20V_25C``, ``fast_1p32V_m40C``), with one corner loaded per
+session and the clocks propagated. It reads the SPEF when it exists and
+otherwise estimates the wires from placement, and it says which.
+
+Each tree is traced forward from its port through buffers, inverters, delay
+cells and clock gates. Every other pin on a tree net is a sink.
+
+* Insertion delay is the late arrival of the rising edge at every sink. It
+  must be at most 3.0 ns at the slow corner for ``clk`` and ``ring_clk``.
+* Port-register skew is the spread of the same arrival over the registers
+  that capture a data input or launch a data output, and its largest
+  distance from their mean. It is reported, and ``signoff`` judges it.
+* Slew is read at every pin of every tree net by
+  ``report_check_types -max_slew -net``, against the limit that STA applies
+  to the pin. The SDC of either mode sets no
+  ``set_max_transition -clock_path``, so the limits are the Liberty
+  ``max_transition`` values of the pins, the SRAM clock pins included. Any
+  pin over its limit fails.
+
+TopMetal2 and keep-out
+----------------------
+
+``scripts/no_topmetal2.py`` reads the GDS with ``klayout.db``. It takes the
+GDS layer numbers of TopMetal2 and TopVia2 from ``sg13g2.map`` of the
+platform and counts every shape on them in the whole hierarchy, on
+every datatype. It then takes the die from the boundary shape (189/4) of
+the top cell, forms the keep-out as the north-east corner of one eighth of
+the die width by one fifth of its height, and counts every shape and
+label of any layer, except the boundary, that reaches inside it. A shape
+that only touches the edge of the keep-out does not count. Any count above zero
+fails.
+
+Bad-input tests
+---------------
+
+Each check is run once on an input with a planted fault, and the test
+passes only when the check fails on that fault. The inputs are made by the
+scripts in ``tests/cases``.
+
+====================== ========================================== ===================================
+test                   planted fault                              expected failure
+====================== ========================================== ===================================
+``test-scan-flush``    one flop's scan input cut in the placed    the chain reported cut, its pattern
+                       database (``scan_flush_cut_chain.tcl``)    not seen at ``scan_out``
+``test-x-after-reset`` ``est_valid`` left out of the reset in a   ``est_valid`` unknown in reset
+                       copy of the RTL
+                       (``x_after_reset_unreset.sed``)
+``test-utilization``   core height halved                         over 52%
+                       (``utilization_small_core.tcl``)
+``test-clock-report``  every buffer of the ``clk`` tree removed   clock-pin slew over its limit
+                       from ``4_cts.odb``
+                       (``clock_report_unbuffered.tcl``)
+``test-no-topmetal2``  a TopMetal2 strap, and a wire and a cell   shapes on TopMetal2 and in the
+                       in the keep-out, in a small GDS            keep-out, while the clean GDS
+                       (``no_topmetal2_gds.py``)                  passes
+====================== ========================================== ===================================
+
+Limits
+------
+
+* The scan flush checks shifting only, not the capture of functional data.
+* The four-state simulation runs idle traffic only, with no run started.
+  The RTL run uses the Yosys elaboration, not the source as written.
+* The clock report judges the slew of clock pins against STA's limits. It
+  does not repeat the clock checks of ``signoff``. The flow writes one
+  SPEF, which is read at all three corners. The PDK has no SRAM view at
+  -40 C, so the fast corner reads the SRAM view at 1.32 V and -55 C.
+* The GDS check does not read the keep-out from the database. It uses the
+  fractions of the plan, which the floorplan script also uses.
