@@ -35,9 +35,12 @@ port                dir   width  clock      function
 ``scan_out``        out   8                 scan chain outputs
 =================== ===== ====== ========== =====================================
 
-Every input except ``spec_ready`` goes straight into a register, and every
-output comes straight from a register. ``spec_ready`` acts in the cycle in
-which it is sampled.
+Every input goes straight into a register and every output comes straight
+from a register, with two exceptions. ``spec_ready`` acts in the cycle in
+which it is sampled. ``ring_in_data`` and ``ring_in_strobe`` pass one
+replacement multiplexer before the ring output register, so that a byte is
+forwarded one ``ring_clk`` cycle later; the 20 ns budget leaves ample room
+for it, and the ring ports take no part in the ECO.
 
 Resets
 ~~~~~~
@@ -46,7 +49,9 @@ Both resets assert asynchronously and release synchronously. Hold each low
 for at least 8 ``ring_clk`` cycles (320 ns) with both clocks running. While
 ``rst_n`` is low, ``est_valid`` and ``spec_valid`` are low and samples are
 ignored. While ``ring_rst_n`` is low, the ring node forwards bytes unchanged
-and decodes nothing. Either reset alone leaves the other domain running; the
+and decodes nothing. It decodes a packet whose byte 0 arrives from the third
+``ring_clk`` edge after ``ring_rst_n`` rises; an earlier packet passes
+unchanged and returns response 0x00. Either reset alone leaves the other domain running; the
 crossing behaviour is in the specification, section Clocks, resets and
 crossings. After reset every register reads 0 except ``IDENTITY``.
 
@@ -125,7 +130,11 @@ code  response
       index is not in the map
 ===== =====================================================================
 
-A write is acted on when its byte 6 arrives. Writes to ``CONTROL`` with the
+A write is acted on when its byte 6 arrives. A register index outside the
+map, command bit 6 set, or a write to a read-only register answers 0x04.
+Otherwise a command that needs ``clk`` answers 0x03 while the crossing is
+cleared, then 0x04 if it is not allowed now, then 0x02 while a transfer is
+open, and 0x01 when taken. Reads of ``CONTROL`` and ``TABLE_DATA`` return 0. Writes to ``CONTROL`` with the
 start bit and writes to ``TABLE_DATA`` open a transfer to ``clk``, which
 closes within about 4 ``ring_clk`` cycles, and they answer busy while a
 previous transfer is still open.
