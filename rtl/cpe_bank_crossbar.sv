@@ -1,0 +1,90 @@
+// Working bank crossbar
+
+module cpe_bank_crossbar (
+  input  logic             clk,
+  input  logic             clk_reset_n,
+
+  input  logic             read_valid,
+  input  logic [1:0]       read_rotation,
+  input  logic [3:0][9:0]  read_address,
+  input  logic             first_pass,
+  input  logic [3:0][31:0] capture_read_data,
+  input  logic [3:0][31:0] bank_read_data,
+  output logic             bank_read_enable,
+  output logic [3:0][9:0]  bank_read_address,
+  output logic [3:0][31:0] read_leg,
+
+  input  logic             write_valid,
+  input  logic [1:0]       write_rotation,
+  input  logic [3:0][9:0]  write_address,
+  input  logic [3:0][31:0] write_leg,
+  output logic             bank_write_enable,
+  output logic [3:0][9:0]  bank_write_address,
+  output logic [3:0][31:0] bank_write_data
+);
+
+  logic [1:0]       rotation_read;
+  logic [1:0]       rotation_data;
+  logic [3:0][4:0]  leg_source;
+  logic [3:0][31:0] bank_data;
+  logic [3:0][31:0] capture_transport;
+  logic [3:0][31:0] capture_leg;
+
+  // Register the enables shared by the four banks
+  always_ff @(posedge clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
+      bank_read_enable <= 1'b0;
+      bank_write_enable <= 1'b0;
+    end else begin
+      bank_read_enable <= read_valid;
+      bank_write_enable <= write_valid;
+    end
+  end
+
+  // Route leg addresses to banks
+  // Leg m of a butterfly lies in bank (m + rotation) mod 4, where the
+  // rotation is the digit sum of the butterfly count.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_read_address[bank] <= read_address[2'(bank) - read_rotation];
+      bank_write_address[bank] <= write_address[2'(bank) - write_rotation];
+      bank_write_data[bank] <= write_leg[2'(bank) - write_rotation];
+    end
+  end
+
+  // Register read data beside the macros
+  always_ff @(posedge clk) begin
+    rotation_read <= read_rotation;
+    rotation_data <= rotation_read;
+    bank_data <= bank_read_data;
+  end
+
+  // Decode each leg's source one cycle ahead
+  // The one-hot selects take the rotation adder and its fanout out of the
+  // read stage, which also carries the long wires from the banks.
+  always_ff @(posedge clk) begin
+    for (int leg = 0; leg < 4; leg++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        leg_source[leg][bank] <= ~first_pass & (2'(bank) == 2'(leg) + rotation_data);
+      end
+      leg_source[leg][4] <= first_pass;
+    end
+  end
+
+  // Carry pass 1's capture data over two transport stages
+  always_ff @(posedge clk) begin
+    capture_transport <= capture_read_data;
+    capture_leg <= capture_transport;
+  end
+
+  // Route bank data to legs
+  always_comb begin
+    for (int leg = 0; leg < 4; leg++) begin
+      read_leg[leg] = {32{leg_source[leg][4]}} & capture_leg[leg];
+      for (int bank = 0; bank < 4; bank++) begin
+        read_leg[leg] = read_leg[leg] | ({32{leg_source[leg][bank]}} & bank_data[bank]);
+      end
+    end
+  end
+
+endmodule
