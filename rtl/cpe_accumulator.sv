@@ -95,7 +95,7 @@ module cpe_accumulator (
   // Check the frame tag
   // The lanes need no measurement number, because the first-frame flag
   // already restarts the reference.
-  assert property (@(posedge clk) !pass6_start || frame_measurement_out != 2'd3);
+  assert property (@(posedge clk) disable iff (!clk_reset_n) !pass6_start || frame_measurement_out != 2'd3);
 
   // Gate the lanes from pass6_start to the last write
   logic lane_clk;
@@ -244,10 +244,10 @@ module cpe_accumulator (
   end
 
   // Check that every bank is clocked when it is asked to act
-  assert property (@(posedge clk) ((bank_read_enable | lane_write_enable) & ~bank_clock_enable) == 4'd0);
-  assert property (@(posedge clk) !pass6_leg_valid || active);
-  assert property (@(posedge clk) lane_write_last == 4'd0 || lane_write_last == 4'hF);
-  assert property (@(posedge clk) !(port_enable & active));
+  assert property (@(posedge clk) disable iff (!clk_reset_n) ((bank_read_enable | lane_write_enable) & ~bank_clock_enable) == 4'd0);
+  assert property (@(posedge clk) disable iff (!clk_reset_n) !pass6_leg_valid || active);
+  assert property (@(posedge clk) disable iff (!clk_reset_n) lane_write_last == 4'd0 || lane_write_last == 4'hF);
+  assert property (@(posedge clk) disable iff (!clk_reset_n) !(port_enable & active));
 
   // Gate the bank clocks
   logic [3:0] bank_clk;

@@ -64,8 +64,8 @@ module cpe_power_accumulate (
   logic [14:0] magnitude_imag;
 
   // Check that both parts lie within -16384 and +16384, so a magnitude fits 15 bits
-  assert property (@(posedge clk) !pass6_leg_valid || ($signed(pass6_leg[15:0]) >= -16'sd16384 && $signed(pass6_leg[15:0]) <= 16'sd16384));
-  assert property (@(posedge clk) !pass6_leg_valid || ($signed(pass6_leg[31:16]) >= -16'sd16384 && $signed(pass6_leg[31:16]) <= 16'sd16384));
+  assert property (@(posedge clk) disable iff (!clk_reset_n) !pass6_leg_valid || ($signed(pass6_leg[15:0]) >= -16'sd16384 && $signed(pass6_leg[15:0]) <= 16'sd16384));
+  assert property (@(posedge clk) disable iff (!clk_reset_n) !pass6_leg_valid || ($signed(pass6_leg[31:16]) >= -16'sd16384 && $signed(pass6_leg[31:16]) <= 16'sd16384));
 
   always_ff @(posedge lane_clk) begin
     magnitude_real <= pass6_leg[15] ? 15'd0 - pass6_leg[14:0] : pass6_leg[14:0];

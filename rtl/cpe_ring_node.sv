@@ -356,7 +356,7 @@ module cpe_ring_node (
 
   // Check the handshake with the crossing
   always_ff @(posedge ring_clk) begin
-    if (command_launch) begin
+    if (ring_reset_n && command_launch) begin
       assert (!command_busy);
     end
   end
