@@ -1,0 +1,76 @@
+# Proustite-CPE scan shift mode
+
+# Clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test controls
+# The tester holds scan_mode high in shift, which opens every clock gate
+# and keeps both reset synchronisers released.
+set_case_analysis 1 [get_ports scan_mode]
+# The tester holds scan_en high in shift, so every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.020 [all_inputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# Scan chains 0 to 6 on clk
+set main_clock [at_mean_arrival clk]
+set main_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set main_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$main_clock -max 5.0 $main_scan_in
+set_input_delay {*}$main_clock -min 0.0 $main_scan_in
+set_output_delay {*}$main_clock -max 5.0 $main_scan_out
+set_output_delay {*}$main_clock -min 0.0 $main_scan_out
+
+# Scan chain 7 on ring_clk
+set ring_clock [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_clock -max 5.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_clock -max 5.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
+
+# Functional ports, at their functional budgets
+set main_inputs [get_ports {smp_valid smp_i[*] smp_q[*] spec_ready}]
+set main_outputs [get_ports {est_valid est_data[*] spec_valid spec_power[*] spec_bin[*]}]
+set_input_delay {*}$main_clock -max 4.5 $main_inputs
+set_input_delay {*}$main_clock -min 0.0 $main_inputs
+set_output_delay {*}$main_clock -max 4.0 $main_outputs
+set_output_delay {*}$main_clock -min 0.0 $main_outputs
+set ring_inputs [get_ports {ring_in_data[*] ring_in_strobe}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_strobe}]
+set_input_delay {*}$ring_clock -max 20.0 $ring_inputs
+set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
+set_output_delay {*}$ring_clock -max 20.0 $ring_outputs
+set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
+
+# Reset inputs
+# Both resets assert asynchronously and reach only the first stages of their
+# synchronisers while scan_mode holds the outputs released. Bound the port to
+# the synchroniser at 10 ns, as in functional mode.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The synchroniser takes the release, so no hold check applies at the port.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Crossings between clk and ring_clk
+# No chain mixes the clocks, so only functional crossing paths remain, and
+# scan_en holds their capture off. Keep the functional bound of 10 ns on them.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Same bound for the paths back to ring_clk.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Same for the paths back to ring_clk.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,10 @@
+# Global routing resources
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Derate Metal2 most, since pin access crowds it and detailed routing slows
+# there first. Metal5 also carries the east-west supply straps.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,103 @@
+Flow runs
+=========
+
+Each row is one run of the flow in ``flow/``, from the project's root with 4
+threads. Timing is at the slow corner with the functional SDC, 5% derate and
+0.3 ns setup uncertainty, on placement parasitics and ideal clocks. Hold is
+the worst of the slow and fast corners before the clock tree. Area is the
+standard cell area without the macros. DRC needs detailed routing, which no
+run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - date
+     - netlist
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 2026-12-25
+     - development, 11,700 cells
+     - power grid failed (PDN-0179)
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     - power_grid.rst
+   * - 2026-12-25
+     - development, 11,700 cells
+     - global placement, routability mode (364 s), stitching failed
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     - global_place_routability.rst
+   * - 2026-12-25
+     - development, 11,700 cells
+     - global placement (156 s)
+     - -0.94
+     - -11.6
+     - -0.66
+     - not run
+     - not run
+     - 210,592
+     - global_place_routability.rst
+   * - 2026-12-25
+     - RTL of 17:01, 95,109 cells
+     - detailed placement
+     - 0.325
+     - 0.0
+     - -0.665
+     - not run
+     - not run
+     - 768,032
+     - synthesis.rst, first_placement.rst
+   * - 2026-12-25
+     - RTL of 17:01, 95,109 cells
+     - global placement, ``make ci-flow`` passed in 512 s
+     - 0.331
+     -
+     - -0.673
+     - not run
+     - not run
+     - 764,653
+     - first_placement.rst
+   * - 2026-12-25
+     - RTL of 17:32, 93,710 cells
+     - detailed placement, ``make ci-flow`` passed in 468 s
+     - 0.389
+     - 0.0
+     - -0.659
+     - 0 (estimate before the tree)
+     - not run
+     - 763,120
+     - first_placement.rst
+   * - 2026-12-25
+     - RTL of 18:04, 93,037 cells
+     - detailed placement, ``make ci-flow`` passed in 400 s
+     - 0.798
+     - 0.0
+     - -0.668
+     - not run
+     - not run
+     - 753,976
+     - first_placement.rst
+   * - 2026-12-25
+     - RTL of 17:32, 93,710 cells
+     - stock clock tree and repair, fresh session
+     - 0.247
+     - 0.0
+     - -1.746
+     - not run
+     - not run
+     -
+     - cts_trial.rst
