@@ -404,6 +404,35 @@ Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` flops and chain
 needed. No chain ends on a synchroniser's first stage. The chains are
 stitched by placement.
 
+Size
+----
+
+The block is built with P = 4, one radix-4 butterfly a cycle, which gives a
+frame of 6,197 cycles against the 6,222 that the frame goal allows. The
+counts below are of the synthesized netlist, without the buffers that ABC
+inserts and that the flow removes at the floorplan.
+
+=============================================== =========== ================
+netlist                                         cells       source
+=============================================== =========== ================
+first synthesis, generic Yosys script, P = 4    39,208      units as first
+                                                            written
+flow synthesis, ABC area script, P = 4          45,083      ``make synth``
+                                                            on the RTL of
+                                                            18:04
+FFT engine alone                                17,078      its own synthesis
+four accumulator lanes alone                    about 10,400
+=============================================== =========== ================
+
+The requirements estimate about 32,000 cells, and P may be set from 2 to 4
+to come nearest. Only P = 4 is built. P = 2 would need two accumulator lanes
+and a butterfly that takes two cycles, so that two twiddle multipliers can
+serve its three products. Taking two lanes (about 5,200 cells) and one
+twiddle unit (about 4,500) from the measured count gives roughly 35,000, an
+estimate that no synthesis has checked. The flat count is 4,651 flops
+and 16 clock gates, and the flow adds about 6,600 tie cells for constant
+pins, mostly the resets of flops that have none.
+
 Units
 -----
 

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second reading later added the cases C1 to C6. Each row gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it. Bench runs are named by their plusargs (``tb/README.rst``
+lists them), and model checks by their ``make model-check`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After one completed ring write, request and acknowledge are both 1.
+       ``rst_n`` alone clears the ``clk`` half, which then sees a new toggle
+       and applies the held write again.
+     - high
+     - Either reset idles both halves of every crossing, each half through
+       its own clock; a transfer in flight is dropped and reported.
+     - bench ``reset_sweep``: each reset alone at the minimum length in
+       every cycle of a write and of a status transfer, after odd and even
+       transfer counts
+   * - R2
+     - With N = 1,024 and a strong line, the line bin clips after about 16
+       frames and the interpolation returns k + 0.5. A quiet first frame as
+       reference clips every later frame.
+     - high
+     - Reference exponent one step above the first non-zero frame, every
+       power shifted right by ceil(log2 N) with rounding, clamps and a
+       saturation flag.
+     - model check ``r2``; bench ``qpsk`` bit for bit at N = 2
+   * - R3
+     - At N = 1 the frame captured during passes 2 to 6 of the |x|^2 frame
+       becomes the x^2 measurement's frame, but was captured as |x|^2.
+     - high
+     - Each frame is captured with the nonlinearity of its own measurement
+       and tagged.
+     - bench ``bpsk`` (N = 1) and ``qpsk`` (N = 2) bit for bit, order right
+   * - R4
+     - An offset of -10 bins puts the x^2 line at bin 4,076 and reports
+       +2,038; a line at bin 0 has its neighbour outside a low-to-high
+       window.
+     - high
+     - Signed line positions before the division; windows as start and
+       length modulo 4,096; neighbours read modulo 4,096.
+     - model check ``r4`` (offsets -600 to +600 bins, lines on window
+       edges, a window through bin 0)
+   * - R5
+     - The octant tables belong to the gated FFT group, so a table load
+       while idle writes nothing; the accumulator is gated while the peak
+       search still reads it.
+     - high
+     - Every SRAM is clocked by the OR of its users' memory enables.
+     - RTL assertions that no memory enable is high while its gate is shut;
+       bench ``registers`` then ``tones`` (table load from reset, run)
+   * - R6
+     - A registered ``spec_ready`` loads bin 101 while bin 100 waits.
+     - medium
+     - ``spec_ready`` drives the hold enable of the output register and
+       skid buffer directly.
+     - bench ``stream`` (single-cycle lows, long stalls); timing of
+       ``spec_ready`` in both revisions
+   * - R7
+     - round(32768 cos 0) = 0x8000 reads as -1.0 and negates every twiddle
+       that folds to angle 0.
+     - medium
+     - Angles that fold to 0 take an exact unit path; table entries
+       saturate at 0x7FFF.
+     - model check ``r7`` (all 4,096 angles); bench ``tones`` (bins 0 and
+       1,024) bit for bit
+   * - R8
+     - With 60 um gaps, the east riser overlaps A2 and T0, and W0 does not
+       fit west of the west riser.
+     - medium
+     - Risers at x 447 to 547 and 1,709 to 1,809 in both rows; row 2 starts
+       with a logic slot.
+     - the CI floorplan check on the placed database
+   * - R9
+     - Counted stage by stage, pass 6 took 13 to 14 cycles.
+     - medium
+     - Accumulator lanes count on their own and read early; pass 6 takes 11
+       cycles beyond its issue cycles.
+     - RTL assertion in the FFT control; bench ``workload`` frame cycles
+   * - R10
+     - A goal of at most 6,222 frame cycles fails P = 2, which the
+       requirements accept.
+     - medium
+     - The goal is 6 x (4,096 / P + 13) less the frame cycles, at least 0,
+       with P from 2 to 4.
+     - ``signoff run --only lock,design,bench`` and the goals of the full
+       run
+   * - C1
+     - ``ring_rst_n`` falls 0.1 ns before the ``clk`` edge that loads a held
+       write; an asynchronous clear of the held data lets the running
+       ``clk`` register take a mix of old and cleared bits.
+     - high
+     - The receiving half stops synchronously first (the other reset seen
+       through two flops); the sending half holds request and data for 24
+       ``clk`` or 4 ``ring_clk`` cycles before it clears them
+       synchronously.
+     - bench ``reset_sweep``; the crossing structure in the sign-off's
+       crossings check
+   * - C2
+     - After ``rst_n`` alone the ring still reads the old configuration, but
+       ``clk`` has lost it, and the next run uses cleared values.
+     - high
+     - A start carries the whole configuration in one transfer, and ``clk``
+       holds that copy for the run.
+     - bench ``reset_clk`` (reset between configuration and start)
+   * - C3
+     - A reset during the table load drops word 100 while the address
+       advances; the repeat lands at 101 and every later word is one place
+       off.
+     - high
+     - Either reset sets the table address to 0 and marks the tables not
+       loaded; a start is refused until all 512 words are loaded again.
+     - bench ``table_reset``
+   * - C4
+     - A status or result in flight when ``ring_rst_n`` alone arrives is
+       never sent again, and a host polling for done waits forever.
+     - high
+     - After every crossing reset the ``clk`` side sends its status and
+       result again; the ring copy is invalid until then; a run cut by
+       ``rst_n`` is flagged aborted.
+     - bench ``reset_ring`` and ``reset_clk``
+   * - C5
+     - The ring node accepts a start while ``rst_n`` alone is low; the
+       request cannot toggle and the start is lost.
+     - high
+     - The ring node refuses every command that needs ``clk`` while its
+       half of the crossing is cleared, with response 0x03.
+     - bench ``reset_clk``
+   * - C6
+     - Clock slew measured at the typical corner only passes a slow-corner
+       violation, which the frozen tree then carries into the ECO.
+     - medium
+     - Clock-path slew is measured at all three corners in both modes, and
+       the tree is built against the limit at the slow corner.
+     - the project's clock script after the clock tree (not built yet)

@@ -1,0 +1,93 @@
+# Proustite-CPE
+
+Proustite-CPE is the cyclic-moment carrier parameter estimator of a satellite
+monitoring demodulator. It captures 4,096-sample frames from the channelizer,
+forms |x|^2, x^2 or x^4, transforms each frame with a memory-based radix-4
+FFT, averages 1 to 1,024 power spectra, and finds the spectral lines that
+give the symbol rate, the carrier offset and the modulation order (2, 4 or
+unknown). The result leaves on a 64-bit estimate bus, the spectra on a
+valid/ready stream, and a daisy-chained register ring controls it. It is one
+flat block, `proustite_cpe`, in IHP SG13G2 at 100 MHz, with 15 SRAMs.
+
+![Placed layout](doc/images/placement.png)
+
+The picture is the block after detailed placement: the fifteen SRAMs in four
+rows around two logic spines, the two risers, and the north-east keep-out.
+
+## Status
+
+The block is **not signed off**. The RTL, its specification, the reference
+model and the testbench are complete, and the flow runs through placement
+with scan. The clock tree, routing, GDS and the full sign-off run are open,
+and the ECO revision has not been started.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clock | 10 ns, slow corner, 5% OCV, 0.3 ns setup uncertainty | WNS +0.80 ns, TNS 0 after detailed placement, ideal clocks | PLACE |
+| hold | 50 ps, slow and fast | -0.67 ns before the clock tree (SRAM data inputs) | PLACE |
+| insertion delay | at most 3.0 ns | no tree of the plan yet | open |
+| frame period | at most 6 x (4,096/P + 13) = 6,222 cycles | 6,199 cycles at P = 4 | BENCH |
+| size | about 32,000 cells | 45,083 cells without buffers, 4,651 flops | SYNTH |
+| utilization | 52% of the core less the keep-out | 53.86% at global placement | PLACE |
+| outline | 1.3:1 wide | 3,020 x 2,325 um, provisional until RTL freeze | PLACE |
+| static IR drop | 2% per rail | not measured; about 14 mV (1.2%) by hand at an estimated 150 mW | open |
+| testbench | passes on RTL | 12 of 12 runs, 53 s in CI | BENCH |
+| coverage | 90% lines and branches | passes | BENCH |
+| mutants | 26 of 30, 14 of 20 control | passes, 6 survivors listed | BENCH |
+| DRC, LVS, antennas | clean | not run | open |
+
+The runs named in the table:
+
+- SYNTH: `make synth` on the RTL of this commit's parent line (45,083 cells
+  on the RTL of 18:04, `runs/synthesis.rst`).
+- PLACE: `make place`, `runs/first_placement.rst`.
+- BENCH: `signoff run signoff/proustite_cpe.toml --only design,bench,coverage,mutants`.
+
+The open items, each with its figure, are in `signoff/pending`. The main
+ones:
+
+- The clock tree of the plan (trunk up both risers, SRAM clocks balanced)
+  is not built; a stock tree gave a mean arrival of 3.02 ns and hold misses.
+- The power grid runs Metal5 only over the SRAMs, not across the whole core
+  as planned, because the grid generator cannot stack its Metal1 to
+  TopMetal1 vias beside Metal5 straps that run parallel to the rails
+  (PDN-0179); `runs/power_grid.rst`.
+- The utilization is 1.9 points over 52%; the outline is derived again at
+  the RTL freeze.
+- Only P = 4 is built, and the cell count is above the estimate
+  (`doc/plan.rst`, section Size).
+
+## Documents
+
+- `doc/plan.rst`: the specification (formats, FFT, accumulation, peak search,
+  timing, clocks and resets, floorplan, scan, size).
+- `doc/interface.rst`: ports, resets, ring packets, registers, and the
+  outcome wherever two requests meet.
+- `doc/units.rst`: the signals between the units.
+- `doc/integration.rst`: pins, clocks, budgets, supply and test for the chip.
+- `doc/design_review.rst`: the review findings and the test that covers each.
+- `doc/checks.rst`: the project's own checks.
+- `runs/`: the table of flow runs and a record of each run that decided
+  something.
+
+## Building and testing
+
+You need the machine's installed tools: the `signoff` command (the
+project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2
+kit in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog,
+OpenROAD and KLayout, and Python 3.11 with pytest.
+
+The test command, which CI runs on every landing:
+
+    make ci
+
+It runs the function checks of the sign-off command (design, bench,
+coverage, mutants), the reference model's checks, the flow through global
+placement with its constraint and floorplan checks, the early sign-off run
+on the placed database, and the project's four-state and scan-flush checks
+with their bad-input tests. Other targets: `make synth`, `make place`,
+`make cases` (regenerates `tests/cases` from the model), `make model-check`,
+`make bench-quick`.
+
+`build/` holds every result; make it a link to a folder outside the
+checkout if you like. No netlist, database, GDS or log is committed.
