@@ -216,6 +216,11 @@ transfer open when either reset arrives          dropped, STATUS bit 3 set,
 ``ring_rst_n`` during a run                      the run goes on; after the
                                                  reset STATUS is invalid until
                                                  ``clk`` sends it again
+start answered 0x01 just before ``ring_rst_n``   may be lost unflagged, since
+                                                 the ring reset clears STATUS;
+                                                 read STATUS once it is valid
+                                                 again and repeat the start if
+                                                 the state is not running
 configuration write during a run                 taken; it applies from the
                                                  next start
 samples during pass 1 or with the banks full     dropped and counted

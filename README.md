@@ -31,9 +31,9 @@ and the ECO revision has not been started.
 | utilization | 52% of the core less the keep-out | 53.86% at global placement | PLACE |
 | outline | 1.3:1 wide | 3,020 x 2,325 um, provisional until RTL freeze | PLACE |
 | static IR drop | 2% per rail | not measured; about 14 mV (1.2%) by hand at an estimated 150 mW | open |
-| testbench | passes on RTL | 12 of 12 runs, 53 s in CI | BENCH |
-| coverage | 90% lines and branches | passes | BENCH |
-| mutants | 26 of 30, 14 of 20 control | passes, 6 survivors listed | BENCH |
+| testbench | passes on RTL, under 40 s | 12 of 12 runs, 9.7 s of simulation | BENCH |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | BENCH |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 85%; the survivors are listed below | BENCH |
 | DRC, LVS, antennas | clean | not run | open |
 
 The runs named in the table:
