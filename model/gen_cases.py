@@ -74,6 +74,15 @@ def levels_case():
     return common_config(5, 7), frames
 
 
+def margins_case():
+    # The x^2 line at 599.65 is the first bin of its window, and its stronger
+    # neighbour lies below, outside the window. H4 (0x7587, 117.53) is the x^4
+    # line-to-floor ratio rounded up to the next Q8.8 step, so the x^4 line
+    # misses its threshold by less than one step.
+    config = Config(1, [RATE_WINDOW, Window(600, 40), ORDER4_WINDOW], THRESHOLD, 0x7587, 7)
+    return config, signals.tone(3, 299.825, 1000, noise_rms=450, seed=107)
+
+
 CASES = {
     "bpsk": bpsk_case,
     "qpsk": qpsk_case,
@@ -81,6 +90,7 @@ CASES = {
     "noise": noise_case,
     "edges": edges_case,
     "levels": levels_case,
+    "margins": margins_case,
 }
 
 

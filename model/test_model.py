@@ -301,10 +301,27 @@ def test_sample_file_reads_back():
 
 
 def test_case_calls():
-    expected = {"bpsk": 1, "qpsk": 2, "tones": 1, "noise": 0}
+    expected = {"bpsk": 1, "qpsk": 2, "tones": 1, "noise": 0, "margins": 1}
     for name, order in expected.items():
         estimate = unpack_estimate(read_words(os.path.join(CASES, name + "_estimate.hex"))[0])
         assert estimate["order"] == order, name
+
+
+def test_margins_case():
+    config, frames = gen_cases.CASES["margins"]()
+    result = run(config, frames)
+
+    # Check the x^2 line on the window start
+    line = result.lines[1]
+    assert line.bin == config.windows[1].start
+    assert not config.windows[1].contains(line.bin - 1)
+    assert line.below > line.floor_sum and line.side == -1 and line.passed
+
+    # Check that H4 sits one step above the x^4 ratio
+    line = result.lines[2]
+    product = line.power * line.floor_count * 256
+    assert (config.h4 - 1) * line.floor_sum < product <= config.h4 * line.floor_sum
+    assert not line.passed
 
 
 def main():

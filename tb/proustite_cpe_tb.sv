@@ -276,6 +276,7 @@ module proustite_cpe_tb;
       "qpsk": limit_us = 1800.0;
       "tones": limit_us = 2000.0;
       "levels": limit_us = 3500.0;
+      "noise": limit_us = 2500.0;
       "stream": limit_us = 1600.0;
       "errors": limit_us = 4500.0;
       "resets": limit_us = 4500.0;
@@ -867,9 +868,13 @@ module proustite_cpe_tb;
     if (order_code >= 0)
       check_order(order_code, $sformatf("case %s", name));
 
-    // Follow the tones with the window-edge case in a second run
+    // Follow the tones with the window-edge case, and the noise with the threshold case
     if (name == "tones")
       run_case("edges", 0, 0);
+    if (name == "noise") begin
+      run_case("margins", 0, 0);
+      check_order(1, "case margins");
+    end
   endtask
 
   // Stall the stream with single-cycle lows and long stalls
@@ -1333,16 +1338,33 @@ module proustite_cpe_tb;
         wait_stream_point(stream_index, random_range(1, 4000));
         @(negedge ring_clk);
         #(reset_delay());
+
+        // Slow clk from the release, so that the clk side needs over 2 us to
+        // see it. The next packets then meet a node that has no status yet.
         fork
-          pulse_reset(1'b0, 1'b1, RESET_MINIMUM);
+          begin
+            pulse_reset(1'b0, 1'b1, RESET_MINIMUM);
+            clk_half = 500.0;
+          end
           begin
             ring_cycles(7);
             u_ring.access(NODE_ADDRESS, 1'b1, CONTROL, 32'h1, 7, start_response, value, unchanged);
           end
         join
+        u_ring.access(NODE_ADDRESS, 1'b0, STATUS, 32'h0, 7, response, status, unchanged);
         u_ring.access(NODE_ADDRESS, 1'b1, TABLE_DATA, octant[0][31:0], 7, table_response, value, unchanged);
-        note($sformatf("start after ring_rst_n answered %s, table write %s", response_name(start_response),
+        clk_half = clk_period / 2.0;
+        note($sformatf("after ring_rst_n: start answered %s, STATUS read %s with %08h, table write %s",
+                       response_name(start_response), response_name(response), status,
                        response_name(table_response)));
+
+        // Check the reset value of STATUS and the table write that reaches clk in the run
+        if (response !== DONE || status !== 32'h0)
+          fail($sformatf("STATUS read before the status arrived: %s with %08h, expected 0x01 with 0",
+                         response_name(response), status));
+        if (table_response !== DONE)
+          fail($sformatf("table write before the status arrived answered %s, expected 0x01",
+                         response_name(table_response)));
         for (int n = FRAMES; n <= STREAM; n++)
           expect_register(6'(n), 32'h0, "configuration after ring_rst_n in a run");
         wait_status(STATUS_VALID, STATUS_VALID, 20);
