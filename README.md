@@ -56,6 +56,13 @@ ones:
   the RTL freeze.
 - Only P = 4 is built, and the cell count is above the estimate
   (`doc/plan.rst`, section Size).
+- Two mutants of the draw survive because they change no port output: the
+  x^4 nonlinearity's negative saturation of the imaginary part, which 12-bit
+  inputs never reach, and an inverted state match in the peak search that
+  only clears a register before it is next written. The sequencer's flag
+  for a start that reaches `clk` during a run is not reachable from the
+  ports, since the ring node refuses such a start itself; its two lines
+  are the uncovered ones.
 
 ## Documents
 
