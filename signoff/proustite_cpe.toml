@@ -56,3 +56,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flops by scan flops and stitches eight chains after global placement"
+
+# Crossings between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_sync.command_request", "u_ring_sync.command_acknowledge", "u_ring_sync.status_request", "u_ring_sync.status_acknowledge"]
+reason = "toggle request and acknowledge of the command and status handshakes, each into a two-flop cpe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_sync.command_config", "u_ring_sync.command_table_data", "u_ring_sync.command_table_address", "u_ring_sync.held_kind"]
+reason = "the ring half holds the command stable from its request toggle until the acknowledge returns; clk takes it only on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_sync.status_sent"]
+reason = "the clk half holds the status stable from its request toggle until the acknowledge returns; ring_clk copies it only on the synchronised toggle"
+
+# Each reset pin feeds its own reset synchroniser and a two-flop synchroniser in the other domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous assert, release through cpe_reset_sync; the other domain sees the pin through cpe_sync to stop its half of the crossings"
