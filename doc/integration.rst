@@ -92,8 +92,18 @@ The block has one supply pair, ``VDD`` (1.2 V) and ``VSS``, on TopMetal1
 straps 4 um wide that run north to south at a 100 um pitch over the whole
 core. Connect the chip's TopMetal2 grid to these straps wherever it crosses
 them; the block draws nothing on TopMetal2. The static drop limit of 2% per
-rail (24 mV) is shared between the chip's grid and the block, and the
-block's own drop has not been measured yet.
+rail (24 mV) is shared between the chip's grid and the block. The block
+takes half of it (12 mV).
+
+The block's drop was estimated with OpenROAD's static analysis at 206 mW
+(typical corner, an assumed input activity of 0.1, placement parasitics),
+fed where an assumed chip grid crosses the block's straps: TopMetal2 straps
+running east to west, ``VDD`` at y = 100 + 200 k um and ``VSS`` at
+y = 200 + 200 k um. It is 10.0 mV on ``VDD`` and 9.7 mV on ``VSS`` for the
+grid in use, and 5.4 and 5.2 mV for the planned grid of
+``flow/pdn_plan.tcl``, whose TopMetal1 pairs stand at a 50 um pitch
+(``runs/power_grid_plan.rst``). Both figures are estimates until the
+workload's power and the chip's real feed points are known.
 
 Test
 ----

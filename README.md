@@ -30,7 +30,7 @@ and the ECO revision has not been started.
 | size | about 32,000 cells | 45,083 cells without buffers, 4,651 flops | SYNTH |
 | utilization | 52% of the core less the keep-out | 53.86% at global placement | PLACE |
 | outline | 1.3:1 wide | 3,020 x 2,325 um, provisional until RTL freeze | PLACE |
-| static IR drop | 2% per rail | not measured; about 14 mV (1.2%) by hand at an estimated 150 mW | open |
+| static IR drop | 2% per rail | estimated 10.0 mV (0.8%) on VDD at 206 mW on assumed feed points; 5.4 mV with the planned grid | PDN |
 | testbench | passes on RTL, under 40 s | 12 of 12 runs, 9.7 s of simulation | BENCH |
 | coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | BENCH |
 | mutants | 85% of 30, 70% of 20 in control | 90% and 85%; the survivors are listed below | BENCH |
@@ -41,6 +41,7 @@ The runs named in the table:
 - SYNTH: `make synth` on the RTL of this commit's parent line (45,083 cells
   on the RTL of 18:04, `runs/synthesis.rst`).
 - PLACE: `make place`, `runs/first_placement.rst`.
+- PDN: OpenROAD's static analysis on the placed database, `runs/power_grid_plan.rst`.
 - BENCH: `signoff run signoff/proustite_cpe.toml --only design,bench,coverage,mutants`.
 
 The open items, each with its figure, are in `signoff/pending`. The main
@@ -51,7 +52,8 @@ ones:
 - The power grid runs Metal5 only over the SRAMs, not across the whole core
   as planned, because the grid generator cannot stack its Metal1 to
   TopMetal1 vias beside Metal5 straps that run parallel to the rails
-  (PDN-0179); `runs/power_grid.rst`.
+  (PDN-0179); `runs/power_grid.rst`. The planned grid, which cures that,
+  is in `flow/pdn_plan.tcl` and is not yet the flow's.
 - The utilization is 1.9 points over 52%; the outline is derived again at
   the RTL freeze.
 - Only P = 4 is built, and the cell count is above the estimate
