@@ -31,9 +31,9 @@ and the ECO revision has not been started.
 | utilization | 52% of the core less the keep-out | 53.86% at global placement | PLACE |
 | outline | 1.3:1 wide | 3,020 x 2,325 um, provisional until RTL freeze | PLACE |
 | static IR drop | 2% per rail | estimated 10.0 mV (0.8%) on VDD at 206 mW on assumed feed points; 5.4 mV with the planned grid | PDN |
-| testbench | passes on RTL, under 40 s | 12 of 12 runs, 9.7 s of simulation | BENCH |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | BENCH |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 85%; the survivors are listed below | BENCH |
+| testbench | passes on RTL, under 40 s | 12 of 12 runs, 8.6 s of simulation | BENCH |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches | BENCH |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed below | BENCH |
 | DRC, LVS, antennas | clean | not run | open |
 
 The runs named in the table:
@@ -42,7 +42,7 @@ The runs named in the table:
   on the RTL of 18:04, `runs/synthesis.rst`).
 - PLACE: `make place`, `runs/first_placement.rst`.
 - PDN: OpenROAD's static analysis on the placed database, `runs/power_grid_plan.rst`.
-- BENCH: `signoff run signoff/proustite_cpe.toml --only design,bench,coverage,mutants`.
+- BENCH: the function checks of `make ci` (`signoff run signoff/proustite_cpe.toml --only lock,design,bench,coverage,mutants`) on commit 64f6f3b.
 
 The open items, each with its figure, are in `signoff/pending`. The main
 ones:
