@@ -50,9 +50,13 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 
-# Clock tree, leaves within the kit's fanout limit of 8
+# Clock tree
+# Leaves stay within the kit's fanout limit of 8. flow/cts.tcl builds the
+# trunk and hands the tree builder its nets through CTS_ARGS, repeating
+# these two as flags.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
 # Repair after the tree in our own hook, which reads the SDC again once the
 # tree exists. ORFS has unset SDC_FILE by then.
@@ -63,3 +67,7 @@ export FLOW_SDC = constraints/proustite_cpe_func.sdc
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+
+# Finish, with plain fill cells, since the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

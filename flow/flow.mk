@@ -37,6 +37,18 @@ route:
 final:
 	$(ORFS) finish
 
+# Restart from a saved stage without remaking the ones before it
+.PHONY: cts-stage route-stage final-stage
+cts-stage:
+	$(ORFS) do-cts
+
+route-stage:
+	$(ORFS) do-route
+
+final-stage:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
 flow-clean:
 	rm -rf $(FLOW_WORK)
 
@@ -45,6 +57,20 @@ flow-clean:
 place-report:
 	set -o pipefail; FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) PLACED_ODB=3_place.odb \
 	  $(OPENROAD_FLOW) flow/place_report.tcl | tee $(FLOW_LOGS)/place_report.log
+
+# Timing of a saved stage in a fresh session, and pictures of the routed block
+STAGE ?= 4_cts
+STAGE_SPEF = $(if $(filter 6_final,$(STAGE)),$(FLOW_RESULTS)/6_final.spef)
+
+.PHONY: stage-report final-images
+stage-report:
+	set -o pipefail; for mode in func shift; do \
+	  MODE=$$mode STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb SPEF=$(STAGE_SPEF) FLOW_REPORTS=$(FLOW_REPORTS) \
+	    $(OPENROAD_FLOW) flow/stage_report.tcl | tee $(FLOW_LOGS)/$(STAGE)_report_$$mode.log || exit 1; \
+	done
+
+final-images:
+	STAGE_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_REPORTS=$(FLOW_REPORTS) $(OPENROAD_FLOW) flow/final_images.tcl
 
 # Continuous integration: through global placement, then the checks
 .PHONY: ci-flow ci-place ci-checks

@@ -2,11 +2,13 @@ Flow runs
 =========
 
 Each row is one run of the flow in ``flow/``, from the project's root with 4
-threads. Timing is at the slow corner with the functional SDC, 5% derate and
-0.3 ns setup uncertainty, on placement parasitics and ideal clocks. Hold is
-the worst of the slow and fast corners before the clock tree. Area is the
-standard cell area without the macros. DRC needs detailed routing, which no
-run has reached yet.
+threads, or 8 from the clock tree on. Timing is at the slow corner with the
+functional SDC, 5% derate and 0.3 ns setup uncertainty. Before the clock
+tree it rests on placement parasitics and ideal clocks, and hold is the
+worst of the slow and fast corners. From the clock tree on, clocks are
+propagated, parasitics come from placement or the global routes as the row
+says, and hold is the worst of both corners and both modes. Area is the
+standard cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +103,43 @@ run has reached yet.
      - not run
      -
      - cts_trial.rst
+   * - 2026-12-25
+     - RTL of 18:04, 93,037 cells
+     - clock tree of the plan and repair, fresh session
+     - 0.475
+     - 0.0
+     - 0.013
+     - not run
+     - not run
+     - 826,142
+     - clock_tree.rst
+   * - 2026-12-25
+     - RTL of 18:04, 93,037 cells
+     - global route and antenna repair (77 min), fresh session
+     - 0.050
+     - 0.0
+     - 0.008
+     - 0
+     - not run
+     -
+     - first_route.rst
+   * - 2026-12-25
+     - RTL of 18:04, 93,037 cells
+     - clock tree with ``scan_en`` and fanout repair, fresh session
+     - 0.426
+     - 0.0
+     - 0.012
+     - not run
+     - not run
+     -
+     - first_route.rst
+   * - 2026-12-25
+     - RTL of 18:04, 93,037 cells
+     - detailed route, fill and GDS, extracted, fresh session
+     - -0.291
+     - -1.88
+     - -0.264
+     - 0
+     - 0 (router)
+     - 830,828
+     - first_route.rst

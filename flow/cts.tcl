@@ -1,0 +1,128 @@
+# Clock trunk and taps
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Time clock wires on Metal4 and Metal5, where global routing puts them.
+# The platform's clock wire is the lower layers' average, which is four
+# times as resistive.
+set_wire_rc -clock -layers {Metal4 Metal5}
+
+# Tap points in um. The root sits at the clk pin in the south pocket and
+# drives the trunk between T1 and T2 to the centre of S1. Two branches run
+# along S1 to the feet of the risers and up them to S2.
+set pocket {1520 12}
+set s1_centre {1520 585}
+set west_foot {497 585}
+set east_foot {1759 585}
+set s2_west {497 1735}
+set s2_east {1759 1735}
+
+# Split S1 from S2 halfway between rows 2 and 3, and the west of S2 from
+# the east halfway between the risers
+set spine_split 1160
+set riser_split 1128
+
+# Sort the sinks of clk by region
+set regions {s1 s2_west s2_east}
+foreach region $regions {
+  dict set registers $region {}
+  dict set gates $region {}
+}
+foreach pin [get_pins -of_objects [get_nets clk]] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  lassign [$inst getLocation] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set gate [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+
+  # Hang a clock gate whose registers reach down into S1 on the centre of
+  # S1, so that its subtree starts early
+  if {$gate} {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        set y [expr {min($y, $sink_y / double($dbu))}]
+      }
+    }
+  }
+  if {$y < $spine_split} {
+    set region s1
+  } elseif {$x < $riser_split} {
+    set region s2_west
+  } else {
+    set region s2_east
+  }
+  if {$gate} {
+    dict lappend gates $region $pin
+  } else {
+    dict lappend registers $region $pin
+  }
+}
+foreach region $regions {
+  puts "Clock region $region: [llength [dict get $registers $region]] registers,\
+    [llength [dict get $gates $region]] clock gates"
+}
+
+# Insert one trunk buffer that drives the given pins, and return its
+# output net. The resizer appends a number from one counter to both names,
+# so the net takes a base name of its own to stay apart from every cell
+# name. The tree builder skips a net that a resizer buffer drives, so the
+# buffer is marked as coming from the netlist.
+proc trunk_buffer {net pins point name {cell sg13g2_buf_16}} {
+  set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
+    -location $point -buffer_name $name -net_name ${name}_net]
+  set buffer [sta::sta_to_db_inst $buffer]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType NETLIST
+  return [[[$buffer findITerm X] getNet] getName]
+}
+
+set s2_west_pins [concat [dict get $registers s2_west] [dict get $gates s2_west]]
+set s2_east_pins [concat [dict get $registers s2_east] [dict get $gates s2_east]]
+set all_pins [concat [dict get $registers s1] [dict get $gates s1] $s2_west_pins $s2_east_pins]
+
+# Build the trunk from the pin to the centre of S1
+set net [trunk_buffer clk $all_pins $pocket clk_root]
+set tap(s1) [trunk_buffer $net $all_pins $s1_centre clk_s1_centre]
+
+# Branch along S1 and up each riser
+set net [trunk_buffer $tap(s1) $s2_west_pins $west_foot clk_west_foot]
+set tap(s2_west) [trunk_buffer $net $s2_west_pins $s2_west clk_s2_west]
+set net [trunk_buffer $tap(s1) $s2_east_pins $east_foot clk_east_foot]
+set tap(s2_east) [trunk_buffer $net $s2_east_pins $s2_east clk_s2_east]
+
+# Give the registers of each region a tap buffer of their own. The clock
+# gates stay on the tap net, so that every branch can be delayed on its
+# own once the tree is built.
+set point(s1) $s1_centre
+set point(s2_west) $s2_west
+set point(s2_east) $s2_east
+set tree_nets {}
+foreach region $regions {
+  set pins [dict get $registers $region]
+  if {[llength $pins]} {
+    lappend tree_nets [trunk_buffer $tap($region) $pins $point($region) clk_${region}_registers]
+  }
+}
+
+# List every gated net and ring_clk for the tree builder
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+lappend tree_nets ring_clk
+
+# Hand the nets to the stock step, which reads CTS_ARGS after this hook.
+# The list keeps the trunk from being buffered again.
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets]
+puts "Clock tree nets: $tree_nets"

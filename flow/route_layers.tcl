@@ -1,0 +1,8 @@
+# Global routing layers
+
+# Apply the layer adjustments of the floorplan again, since this stage
+# starts from a fresh session
+source $::env(FASTROUTE_TCL)
+
+# Route the clock nets on Metal4 and Metal5, where the tree was timed
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
