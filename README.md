@@ -9,23 +9,24 @@ unknown). The result leaves on a 64-bit estimate bus, the spectra on a
 valid/ready stream, and a daisy-chained register ring controls it. It is one
 flat block, `proustite_cpe`, in IHP SG13G2 at 100 MHz, with 15 SRAMs.
 
-![Placed layout](doc/images/placement.png)
+![Routed layout](doc/images/routed.png)
 
-The picture is the block after detailed placement: the fifteen SRAMs in four
+The picture is the block after detailed routing: the fifteen SRAMs in four
 rows around two logic spines, the two risers, and the north-east keep-out.
 
 ## Status
 
 The block is **not signed off**. The RTL, its specification, the reference
-model and the testbench are complete, and the flow runs through placement
-with scan. The clock tree, routing, GDS and the full sign-off run are open,
-and the ECO revision has not been started.
+model and the testbench are complete. The flow runs through the clock tree
+of the plan, routing and GDS, and a first sign-off run on the routed
+database found the misses listed below. The ECO revision has not been
+started.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 10 ns, slow corner, 5% OCV, 0.3 ns setup uncertainty | WNS +0.80 ns, TNS 0 after detailed placement, ideal clocks | PLACE |
-| hold | 50 ps, slow and fast | -0.67 ns before the clock tree (SRAM data inputs) | PLACE |
-| insertion delay | at most 3.0 ns | no tree of the plan yet | open |
+| clock | 10 ns, slow corner, 5% OCV, 0.3 ns setup uncertainty | WNS -0.84 ns, 37 endpoints, on sign-off's extraction of the first route; +0.80 ns after placement | ROUTE |
+| hold | 50 ps, slow and fast | -0.094 ns at the fast corner, 35 endpoints at chain inputs | ROUTE |
+| insertion delay | at most 3.0 ns | 0.99 to 3.27 ns at the slow corner, mean 2.45 ns | ROUTE |
 | frame period | at most 6 x (4,096/P + 13) = 6,222 cycles | 6,199 cycles at P = 4 | BENCH |
 | size | about 32,000 cells | 45,083 cells without buffers, 4,651 flops | SYNTH |
 | utilization | 52% of the core less the keep-out | 53.86% at global placement | PLACE |
@@ -34,7 +35,8 @@ and the ECO revision has not been started.
 | testbench | passes on RTL, under 40 s | 12 of 12 runs, 8.6 s of simulation | BENCH |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches | BENCH |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed below | BENCH |
-| DRC, LVS, antennas | clean | not run | open |
+| routing, antennas | clean | no overflow, 0 router violations, 0 antenna violations | ROUTE |
+| DRC, LVS | clean | not judged yet | open |
 
 The runs named in the table:
 
@@ -42,13 +44,17 @@ The runs named in the table:
   on the RTL of 18:04, `runs/synthesis.rst`).
 - PLACE: `make place`, `runs/first_placement.rst`.
 - PDN: OpenROAD's static analysis on the placed database, `runs/power_grid_plan.rst`.
+- ROUTE: `make route final` on the RTL of 18:04 and sign-off on its database, `runs/first_route.rst`; the script fixes that it called for are committed and not yet rerun.
 - BENCH: the function checks of `make ci` (`signoff run signoff/proustite_cpe.toml --only lock,design,bench,coverage,mutants`) on commit 64f6f3b.
 
 The open items, each with its figure, are in `signoff/pending`. The main
 ones:
 
-- The clock tree of the plan (trunk up both risers, SRAM clocks balanced)
-  is not built; a stock tree gave a mean arrival of 3.02 ns and hold misses.
+- The first route misses setup by 0.84 ns and hold by 0.094 ns, its
+  latest clk sink is 0.27 ns over 3.0 ns, and its final netlist could not
+  be read by the logic checks because balance buffers shared their nets'
+  names; `scan_en` was left unbuffered. The scripts are fixed for the
+  last two, and the tree-to-GDS run is to be repeated.
 - The power grid runs Metal5 only over the SRAMs, not across the whole core
   as planned, because the grid generator cannot stack its Metal1 to
   TopMetal1 vias beside Metal5 straps that run parallel to the rails
