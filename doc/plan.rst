@@ -393,6 +393,12 @@ octant tables    the FFT runs, or a table write is pending
 accumulator      pass 6 runs, the peak search runs, or the stream runs
 ================ ==========================================================
 
+The FFT group has one gate for each of its units (control, crossbar,
+butterfly and the three twiddle units), all on the same enable, so that each
+gated subtree stays near its unit. A single gate for the whole engine gave
+one subtree of 1,915 sinks across S1, whose latest sink was 3.27 ns from the
+clock pin at the slow corner on the first route. The block has 21 gates.
+
 ``scan_mode`` makes every gate transparent and holds both reset
 synchronisers released.
 

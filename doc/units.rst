@@ -209,6 +209,11 @@ pass-6 signals above, ``frames_log2``, and two read requests,
 with ``stream_read_bin`` (12), which are never high together and never during
 pass 6.
 
+The accumulator registers the frame tag and exponent at ``pass6_start`` and
+sets its lane modes in the next cycle, four cycles before the first leg
+arrives. The tag therefore has a whole cycle to cross S1 from the FFT
+control.
+
 ============================= ===== ===============================================
 output                        width meaning
 ============================= ===== ===============================================

@@ -39,12 +39,36 @@ module cpe_accumulator (
   logic [4:0] shift_amount_next;
   logic [29:0] overflow_mask_next;
 
+  // Take the frame tag at pass6_start and set the modes one cycle later.
+  // The tag comes from the FFT control across S1, and the lanes need the
+  // modes only when the first leg arrives, five cycles after pass6_start.
+  logic       tag_valid;
+  logic       tag_first;
+  logic       tag_nonzero;
+  logic [4:0] tag_exponent;
+
+  always_ff @(posedge clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
+      tag_valid <= 1'b0;
+      tag_first <= 1'b0;
+      tag_nonzero <= 1'b0;
+      tag_exponent <= '0;
+    end else begin
+      tag_valid <= pass6_start;
+      if (pass6_start) begin
+        tag_first <= frame_first_out;
+        tag_nonzero <= frame_nonzero;
+        tag_exponent <= frame_exponent;
+      end
+    end
+  end
+
   // Set the reference from the first frame of the measurement with data
-  assign reference_set_next = frame_first_out ? frame_nonzero : (reference_set | frame_nonzero);
-  assign reference_next = (frame_nonzero & (frame_first_out | ~reference_set)) ? frame_exponent + 5'd1 : reference;
+  assign reference_set_next = tag_first ? tag_nonzero : (reference_set | tag_nonzero);
+  assign reference_next = (tag_nonzero & (tag_first | ~reference_set)) ? tag_exponent + 5'd1 : reference;
 
   // Form r = L + 2 (E_ref - E), from -34 to 48
-  assign shift = {4'b0000, frames_log2} + {2'b00, reference_next, 1'b0} - {2'b00, frame_exponent, 1'b0};
+  assign shift = {4'b0000, frames_log2} + {2'b00, reference_next, 1'b0} - {2'b00, tag_exponent, 1'b0};
   assign shift_minus_one = shift - 8'd1;
   assign shift_negated = 8'd0 - shift;
   assign shift_right = ~shift[7] & (shift != 8'd0);
@@ -82,10 +106,10 @@ module cpe_accumulator (
       right_mode <= 1'b1;
       shift_amount <= 5'd31;
       overflow_mask <= '0;
-    end else if (pass6_start) begin
+    end else if (tag_valid) begin
       reference_set <= reference_set_next;
       reference <= reference_next;
-      add_mode <= ~frame_first_out;
+      add_mode <= ~tag_first;
       right_mode <= shift_right | ~reference_set_next;
       shift_amount <= shift_amount_next;
       overflow_mask <= overflow_mask_next;
@@ -96,6 +120,7 @@ module cpe_accumulator (
   // The lanes need no measurement number, because the first-frame flag
   // already restarts the reference.
   assert property (@(posedge clk) disable iff (!clk_reset_n) !pass6_start || frame_measurement_out != 2'd3);
+  assert property (@(posedge clk) disable iff (!clk_reset_n) !tag_valid || !pass6_leg_valid);
 
   // Gate the lanes from pass6_start to the last write
   logic lane_clk;

@@ -37,7 +37,12 @@ module cpe_fft (
 );
 
   logic             group_enable;
-  logic             group_clk;
+  logic             control_clk;
+  logic             crossbar_clk;
+  logic             butterfly_clk;
+  logic             twiddle1_clk;
+  logic             twiddle2_clk;
+  logic             twiddle3_clk;
   logic             work_enable;
   logic             work_clk;
   logic             table_gate_enable;
@@ -80,11 +85,48 @@ module cpe_fft (
   assign work_enable = bank_read_enable | bank_write_enable;
   assign table_gate_enable = |table_enable;
 
-  cpe_clock_gate u_group_gate (
+  // Give each unit a group gate of its own on the same enable, so that each
+  // gated subtree stays local instead of spanning S1
+  cpe_clock_gate u_control_gate (
     .clk       (clk),
     .enable    (group_enable),
     .scan_mode (scan_mode),
-    .gated_clk (group_clk)
+    .gated_clk (control_clk)
+  );
+
+  cpe_clock_gate u_crossbar_gate (
+    .clk       (clk),
+    .enable    (group_enable),
+    .scan_mode (scan_mode),
+    .gated_clk (crossbar_clk)
+  );
+
+  cpe_clock_gate u_butterfly_gate (
+    .clk       (clk),
+    .enable    (group_enable),
+    .scan_mode (scan_mode),
+    .gated_clk (butterfly_clk)
+  );
+
+  cpe_clock_gate u_twiddle1_gate (
+    .clk       (clk),
+    .enable    (group_enable),
+    .scan_mode (scan_mode),
+    .gated_clk (twiddle1_clk)
+  );
+
+  cpe_clock_gate u_twiddle2_gate (
+    .clk       (clk),
+    .enable    (group_enable),
+    .scan_mode (scan_mode),
+    .gated_clk (twiddle2_clk)
+  );
+
+  cpe_clock_gate u_twiddle3_gate (
+    .clk       (clk),
+    .enable    (group_enable),
+    .scan_mode (scan_mode),
+    .gated_clk (twiddle3_clk)
   );
 
   cpe_clock_gate u_work_gate (
@@ -114,7 +156,7 @@ module cpe_fft (
 
   cpe_fft_control u_control (
     .clk                   (clk),
-    .gated_clk             (group_clk),
+    .gated_clk             (control_clk),
     .clk_reset_n           (clk_reset_n),
     .frame_start           (frame_start),
     .frame_measurement     (frame_measurement),
@@ -149,7 +191,7 @@ module cpe_fft (
   );
 
   cpe_bank_crossbar u_crossbar (
-    .clk                (group_clk),
+    .clk                (crossbar_clk),
     .clk_reset_n        (clk_reset_n),
     .read_valid         (read_valid),
     .read_rotation      (read_rotation),
@@ -171,7 +213,7 @@ module cpe_fft (
   );
 
   cpe_butterfly u_butterfly (
-    .clk           (group_clk),
+    .clk           (butterfly_clk),
     .clk_reset_n   (clk_reset_n),
     .input_shift   (input_shift),
     .read_leg      (read_leg),
@@ -193,7 +235,7 @@ module cpe_fft (
   cpe_twiddle #(
     .LEG (1)
   ) u_twiddle1 (
-    .clk               (group_clk),
+    .clk               (twiddle1_clk),
     .clk_reset_n       (clk_reset_n),
     .twiddle_valid     (twiddle_valid),
     .twiddle_base      (twiddle_base),
@@ -210,7 +252,7 @@ module cpe_fft (
   cpe_twiddle #(
     .LEG (2)
   ) u_twiddle2 (
-    .clk               (group_clk),
+    .clk               (twiddle2_clk),
     .clk_reset_n       (clk_reset_n),
     .twiddle_valid     (twiddle_valid),
     .twiddle_base      (twiddle_base),
@@ -227,7 +269,7 @@ module cpe_fft (
   cpe_twiddle #(
     .LEG (3)
   ) u_twiddle3 (
-    .clk               (group_clk),
+    .clk               (twiddle3_clk),
     .clk_reset_n       (clk_reset_n),
     .twiddle_valid     (twiddle_valid),
     .twiddle_base      (twiddle_base),
