@@ -30,8 +30,8 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p3
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
 # Floorplan
-export DIE_AREA = 0 0 3020 2325
-export CORE_AREA = 4.8 3.78 3015.36 2321.22
+export DIE_AREA = 0 0 3130 2408
+export CORE_AREA = 4.8 3.78 3125.36 2404.22
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
@@ -47,8 +47,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 0.03
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off extracts the slow corner at maximum RC and read 0.55 ns worse
+# setup and 0.1 ns worse hold than the flow on the first route
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.3
 
 # Clock tree
 # Leaves stay within the kit's fanout limit of 8. flow/cts.tcl builds the
@@ -68,6 +70,10 @@ export FLOW_SDC = constraints/proustite_cpe_func.sdc
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+
+# Two rounds of antenna repair on the global routes, the rest after
+# detailed routing. Each round reroutes incrementally for about 14 minutes.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
 
 # Finish, with plain fill cells, since the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -23,6 +23,109 @@ set s2_east {1759 1735}
 set spine_split 1160
 set riser_split 1128
 
+# Clone every clock gate whose sinks lie in more than one region, so that
+# each region's registers get a gate of their own beside them. A gate
+# whose registers spread across the die gave a subtree with 0.8 ns of
+# skew. The clones share the gate's clock, enable and test inputs, and a
+# region with fewer than 16 of its sinks keeps them on the first gate.
+proc clock_region {x y} {
+  if {$y < $::cts_spine_split} {
+    return s1
+  } elseif {$x < $::cts_riser_split} {
+    return s2_west
+  }
+  return s2_east
+}
+set ::cts_spine_split $spine_split
+set ::cts_riser_split $riser_split
+set cloned 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_slgcp_* [$master getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set by_region [dict create]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend by_region [clock_region [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] $iterm
+    }
+  }
+  set largest ""
+  dict for {region sinks} $by_region {
+    if {$largest eq "" || [llength $sinks] > [llength [dict get $by_region $largest]]} {
+      set largest $region
+    }
+  }
+  dict for {region sinks} $by_region {
+    if {$region eq $largest || [llength $sinks] < 16} {
+      continue
+    }
+    set name "[$inst getName]_$region"
+    set clone [odb::dbInst_create $block $master $name]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_$region"]
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [$inst getLocation] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    puts "Clock gate $name takes [llength $sinks] of the sinks of [$inst getName]"
+    incr cloned
+  }
+}
+puts "Cloned $cloned clock gates"
+
+# Move every clock gate to the middle of its sinks' bounding box, so that
+# its subtree starts in the middle of them. The placer leaves a gate near
+# its enable logic, up to 1,900 um from its registers. A point over a macro
+# moves to the nearest row beside it, and detailed placement legalizes it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - 12}] [expr {[$box yMin] / double($dbu) - 12}] \
+      [expr {[$box xMax] / double($dbu) + 12}] [expr {[$box yMax] / double($dbu) + 12}]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set count 0
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [expr {$x / double($dbu)}]
+      lappend ys [expr {$y / double($dbu)}]
+      incr count
+    }
+  }
+  if {!$count} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set y [expr {($y - $y0 < $y1 - $y) ? $y0 : $y1}]
+    }
+  }
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  puts [format "Clock gate %s moved from (%.0f, %.0f) to (%.0f, %.0f), %d sinks" [$inst getName] \
+    [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] $x $y $count]
+}
+
 # Sort the sinks of clk by region
 set regions {s1 s2_west s2_east}
 foreach region $regions {
@@ -39,23 +142,7 @@ foreach pin [get_pins -of_objects [get_nets clk]] {
   set y [expr {$y / double($dbu)}]
   set gate [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
 
-  # Hang a clock gate whose registers reach down into S1 on the centre of
-  # S1, so that its subtree starts early
-  if {$gate} {
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found sink_x sink_y
-        set y [expr {min($y, $sink_y / double($dbu))}]
-      }
-    }
-  }
-  if {$y < $spine_split} {
-    set region s1
-  } elseif {$x < $riser_split} {
-    set region s2_west
-  } else {
-    set region s2_east
-  }
+  set region [clock_region $x $y]
   if {$gate} {
     dict lappend gates $region $pin
   } else {
@@ -94,6 +181,12 @@ set net [trunk_buffer $tap(s1) $s2_west_pins $west_foot clk_west_foot]
 set tap(s2_west) [trunk_buffer $net $s2_west_pins $s2_west clk_s2_west]
 set net [trunk_buffer $tap(s1) $s2_east_pins $east_foot clk_east_foot]
 set tap(s2_east) [trunk_buffer $net $s2_east_pins $s2_east clk_s2_east]
+
+# Give S1 a local buffer, so that the trunk net at the centre of S1 drives
+# only the two feet and it. Split for fanout, that net delayed every S2
+# branch by a stage.
+set s1_pins [concat [dict get $registers s1] [dict get $gates s1]]
+set tap(s1) [trunk_buffer $tap(s1) $s1_pins $s1_centre clk_s1_local]
 
 # Give the registers of each region a tap buffer of their own. The clock
 # gates stay on the tap net, so that every branch can be delayed on its

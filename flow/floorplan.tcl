@@ -89,6 +89,15 @@ foreach {x0 x1} {447.0 547.0 1709.0 1809.0} {
   puts "Riser blockage x $x0 to $x1, y $riser_bottom to [format %.2f $riser_top]"
 }
 
+# Block the 40 um gap between rows 2 and 3 for cells. Registers placed
+# there were clocked from S1 across a macro row, and their leaf slew broke
+# the clock-pin limit.
+set gap_bottom [expr {$row2 + $row_height}]
+odb::dbBlockage_create $block [expr {round([lindex [ord::get_die_area] 0] * $dbu)}] \
+  [expr {round($gap_bottom * $dbu)}] [expr {round([lindex [ord::get_die_area] 2] * $dbu)}] \
+  [expr {round($row3 * $dbu)}]
+puts "Gap blockage y [format %.2f $gap_bottom] to [format %.2f $row3]"
+
 # Keep the north-east corner free of cells and of wires on every layer.
 # It is one eighth of the die's width by one fifth of its height.
 lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1

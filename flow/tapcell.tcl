@@ -17,10 +17,14 @@ foreach blockage [$block getBlockages] {
 if {$keepout eq ""} {
   utl::error FLW 921 "No keep-out blockage in the north-east corner."
 }
+# Stay 1 um clear, since a cell's n-well reaches past its outline
+set clearance [expr {[$block getDbUnitsPerMicron] * 1}]
+set keepout_x [expr {[$keepout xMin] - $clearance}]
+set keepout_y [expr {[$keepout yMin] - $clearance}]
 set trimmed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [$keepout yMin] || [$box xMax] <= [$keepout xMin]} {
+  if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} {
     continue
   }
   set site [$row getSite]
@@ -28,7 +32,7 @@ foreach row [$block getRows] {
   set origin [$row getOrigin]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set sites [expr {([$keepout xMin] - [lindex $origin 0]) / $spacing}]
+  set sites [expr {($keepout_x - [lindex $origin 0]) / $spacing}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing

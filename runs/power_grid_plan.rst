@@ -1,6 +1,10 @@
 Power grid with Metal5 across the core
 ======================================
 
+This grid became the flow's with the RTL freeze, and its script was renamed
+from ``flow/pdn_plan.tcl`` to ``flow/pdn.tcl``. The commands below name the
+script as it was then.
+
 ``flow/pdn_plan.tcl`` builds the grid that the plan draws. Metal1 rails feed
 the standard cells and stack up to TopMetal1 straps, which run north to south
 over the whole core and carry the block's supply pins. Metal5 straps run east
