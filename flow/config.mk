@@ -52,6 +52,11 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.3
 
+# Repair slew and capacitance with 20% to spare, since sign-off reads the
+# slow corner's wires 1.12 times heavier (432 fF against 300 on one flop)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock tree
 # Leaves stay within the kit's fanout limit of 8. flow/cts.tcl builds the
 # trunk and hands the tree builder its nets through CTS_ARGS, repeating

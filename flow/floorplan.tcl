@@ -98,6 +98,32 @@ odb::dbBlockage_create $block [expr {round([lindex [ord::get_die_area] 0] * $dbu
   [expr {round($row3 * $dbu)}]
 puts "Gap blockage y [format %.2f $gap_bottom] to [format %.2f $row3]"
 
+# Block the pockets that the shorter macros of rows 2 and 3 leave on the
+# gap's side. Enclosed by macros, the gap and a riser, they face no spine,
+# and a cell placed above octant table 0 met its driver in S1 with 3.9 ns
+# of slew.
+foreach row [list [list $row2 R0] [list $row3 MX]] {
+  lassign $row row_y orient
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set height [expr {[$box getDY] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    if {$height >= $row_height - 0.01 || $y0 < $row_y - 0.01 || $y0 > $row_y + $row_height} {
+      continue
+    }
+    if {$orient eq "R0"} {
+      set pocket [list [$box xMin] [$box yMax] [$box xMax] [expr {round(($row_y + $row_height) * $dbu)}]]
+    } else {
+      set pocket [list [$box xMin] [expr {round($row_y * $dbu)}] [$box xMax] [$box yMin]]
+    }
+    odb::dbBlockage_create $block {*}$pocket
+    puts "Pocket blockage beside [$inst getName]"
+  }
+}
+
 # Keep the north-east corner free of cells and of wires on every layer.
 # It is one eighth of the die's width by one fifth of its height.
 lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1

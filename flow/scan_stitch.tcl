@@ -215,3 +215,21 @@ foreach chain $chains {
   puts "Scan: chain $number has [llength $chain] flops, from $first to $last"
   incr number
 }
+
+# Keep every port's buffer. Timing repair removed seven of them on the
+# scan ports, which then met flops directly.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "Scan: kept $kept port buffers"
