@@ -24,3 +24,22 @@ ci-function:
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early
 include scripts/checks.mk
+
+# Full build from RTL to GDS, the sign-off run and the project's own checks
+# on the final layout. Every part runs, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/proustite_cpe
+
+.PHONY: signoff signoff-build signoff-run
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-build || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory checks-final checks-tests check-power-sources || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the steps above"; exit 1; fi; \
+	echo "signoff: every step ran, and the verdict is the sign-off run's last line"
+
+signoff-build:
+	$(MAKE) --no-print-directory synth place cts route final NUM_CORES=8
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)

@@ -57,6 +57,9 @@ export SETUP_SLACK_MARGIN = 0.3
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Keep port buffers through timing repair
+export SKIP_BUFFER_REMOVAL = 1
+
 # Clock tree
 # Leaves stay within the kit's fanout limit of 8. flow/cts.tcl builds the
 # trunk and hands the tree builder its nets through CTS_ARGS, repeating

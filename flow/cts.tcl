@@ -26,8 +26,8 @@ set riser_split 1128
 # Clone every clock gate whose sinks lie in more than one region, so that
 # each region's registers get a gate of their own beside them. A gate
 # whose registers spread across the die gave a subtree with 0.8 ns of
-# skew. The clones share the gate's clock, enable and test inputs, and a
-# region with fewer than 16 of its sinks keeps them on the first gate.
+# skew, and a leaf across the rows broke the clock-pin slew limit. The
+# clones share the gate's clock, enable and test inputs.
 proc clock_region {x y} {
   if {$y < $::cts_spine_split} {
     return s1
@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
     }
   }
   dict for {region sinks} $by_region {
-    if {$region eq $largest || [llength $sinks] < 16} {
+    if {$region eq $largest} {
       continue
     }
     set name "[$inst getName]_$region"

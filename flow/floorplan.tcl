@@ -89,13 +89,16 @@ foreach {x0 x1} {447.0 547.0 1709.0 1809.0} {
   puts "Riser blockage x $x0 to $x1, y $riser_bottom to [format %.2f $riser_top]"
 }
 
-# Block the 40 um gap between rows 2 and 3 for cells. Registers placed
+# Keep cells out of the 40 um gap between rows 2 and 3. Registers placed
 # there were clocked from S1 across a macro row, and their leaf slew broke
-# the clock-pin limit.
+# the clock-pin limit. This blockage and the two below are soft: they keep
+# the global placer out, while repair buffers on wires across them can
+# still be legalized where they stand, 400 um from the nearest free row.
 set gap_bottom [expr {$row2 + $row_height}]
-odb::dbBlockage_create $block [expr {round([lindex [ord::get_die_area] 0] * $dbu)}] \
+set blockage [odb::dbBlockage_create $block [expr {round([lindex [ord::get_die_area] 0] * $dbu)}] \
   [expr {round($gap_bottom * $dbu)}] [expr {round([lindex [ord::get_die_area] 2] * $dbu)}] \
-  [expr {round($row3 * $dbu)}]
+  [expr {round($row3 * $dbu)}]]
+$blockage setSoft
 puts "Gap blockage y [format %.2f $gap_bottom] to [format %.2f $row3]"
 
 # Block the pockets that the shorter macros of rows 2 and 3 leave on the
@@ -119,8 +122,37 @@ foreach row [list [list $row2 R0] [list $row3 MX]] {
     } else {
       set pocket [list [$box xMin] [expr {round($row_y * $dbu)}] [$box xMax] [$box yMin]]
     }
-    odb::dbBlockage_create $block {*}$pocket
+    [odb::dbBlockage_create $block {*}$pocket] setSoft
     puts "Pocket blockage beside [$inst getName]"
+  }
+}
+
+# Block the 60 um channels between neighbouring macros of rows 2 and 3.
+# They open to a spine at one end only, and cells deep inside them drove
+# wires of up to 560 um across the rows (384 fF on one flop output).
+foreach row_y [list $row2 $row3] {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    if {$y0 >= $row_y - 0.01 && $y0 <= $row_y + $row_height} {
+      lappend boxes [list [$box xMin] [$box xMax]]
+    }
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    set left [lindex $boxes [expr {$index - 1}] 1]
+    set right [lindex $boxes $index 0]
+    if {$right - $left > 0 && $right - $left < 100 * $dbu} {
+      set blockage [odb::dbBlockage_create $block $left [expr {round($row_y * $dbu)}] $right \
+        [expr {round(($row_y + $row_height) * $dbu)}]]
+      $blockage setSoft
+      puts [format "Channel blockage x %.2f to %.2f in the row at y %.2f" \
+        [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] $row_y]
+    }
   }
 }
 

@@ -216,20 +216,45 @@ foreach chain $chains {
   incr number
 }
 
-# Keep every port's buffer. Timing repair removed seven of them on the
-# scan ports, which then met flops directly.
-set kept 0
+
+# Buffer every scan port that reaches a flop directly. The timing-driven
+# placer removed the buffers of seven scan ports before the chains took
+# them, and sign-off wants a buffer at every digital port.
+set buffered 0
 foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
     continue
   }
+  set net [$bterm getNet]
+  set buffer_pins {}
+  set other_pins {}
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr kept
+    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffer_pins $iterm
+    } else {
+      lappend other_pins $iterm
     }
   }
+  if {[llength $buffer_pins] == 1 && [llength $other_pins] == 0} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set base [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${base}_buffer]
+  set port_net [odb::dbNet_create $block ${base}_port]
+  if {[$bterm getIoType] eq "INPUT"} {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+  } else {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
 }
-puts "Scan: kept $kept port buffers"
+puts "Scan: buffered $buffered scan ports"
