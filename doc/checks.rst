@@ -30,6 +30,8 @@ target                          input                                 run time s
 ``check-utilization``           ``3_3_place_gp.odb``                  2 s
 ``check-clock-report``          ``6_final.odb`` and ``6_final.spef``  2 min at 56,000 cells (6 sessions)
 ``check-no-topmetal2``          ``6_final.gds``                       1 s for a 10 MB GDS
+``check-power-sources``         ``6_final.odb`` and                   10 s
+                                ``signoff/proustite_cpe.power.toml``
 ``checks-early``                x_after_reset, scan flush and
                                 utilization, after global placement
 ``checks-final``                all six on the final layout
@@ -204,3 +206,17 @@ Limits
   -40 C, so the fast corner reads the SRAM view at 1.32 V and -55 C.
 * The GDS check does not read the keep-out from the database. It uses the
   fractions of the plan, which the floorplan script also uses.
+
+Supply feed points
+------------------
+
+``scripts/power_sources.tcl`` finds the TopMetal1 straps of ``VDD`` and
+``VSS`` in a database and writes a feed point wherever an assumed TopMetal2
+line of the chip crosses a strap of its net (``VDD`` at y = 100 + 200 k um,
+``VSS`` at y = 200 + 200 k um). ``make power-sources`` writes the points into
+``signoff/proustite_cpe.power.toml``, which the sign-off configuration
+includes as its ``[power]`` sources. ``make check-power-sources`` writes them
+again from the final layout into ``build/checks`` and fails when the
+committed file differs, so that the sign-off never judges the drop at points
+off the straps. The script fails when a net has no strap or no feed point.
+

@@ -32,7 +32,7 @@ checks-final:
 	done; \
 	if [ $$status -ne 0 ]; then echo "checks-final: FAIL"; exit 1; fi; echo "checks-final: PASS"
 
-checks-tests: checks-tests-early test-clock-report
+checks-tests: checks-tests-early test-clock-report test-power-sources
 	@echo "checks-tests: PASS, every check rejected its bad input"
 
 checks-tests-early: test-x-after-reset test-scan-flush test-utilization test-no-topmetal2
@@ -110,3 +110,30 @@ test-no-topmetal2:
 	$(CHECKS_EXPECT) test-no-topmetal2 $(CHECKS_BUILD)/no_topmetal2/bad.log \
 	  '[1-9][0-9]* shapes on 134/|inside the keep-out, for example' \
 	  $(CHECKS_RUN) $(CHECKS_PYTHON_EXE) scripts/no_topmetal2.py --gds $(CHECKS_BUILD)/no_topmetal2/bad.gds
+
+# Supply feed points of the sign-off's static drop, from the layout's straps
+POWER_SOURCES = signoff/proustite_cpe.power.toml
+
+.PHONY: power-sources check-power-sources test-power-sources
+power-sources:
+	CHECK_ODB=$(CHECKS_FINAL_ODB) SOURCES_TOML=$(POWER_SOURCES) $(CHECKS_OPENROAD) scripts/power_sources.tcl
+
+check-power-sources:
+	mkdir -p $(CHECKS_BUILD)/power_sources
+	CHECK_ODB=$(CHECKS_FINAL_ODB) SOURCES_TOML=$(CHECKS_BUILD)/power_sources/sources.toml \
+	  $(CHECKS_OPENROAD) scripts/power_sources.tcl
+	@if cmp -s $(POWER_SOURCES) $(CHECKS_BUILD)/power_sources/sources.toml; then \
+	  echo "check-power-sources: PASS, $(POWER_SOURCES) matches the layout's straps"; \
+	else \
+	  echo "check-power-sources: FAIL, $(POWER_SOURCES) differs from the layout's straps; run make power-sources"; exit 1; \
+	fi
+
+test-power-sources:
+	mkdir -p $(CHECKS_BUILD)/power_sources
+	CHECK_ODB=$(CHECKS_RESULTS)/2_1_floorplan.odb SOURCES_TOML=$(CHECKS_BUILD)/power_sources/no_grid.toml \
+	  $(CHECKS_EXPECT) test-power-sources $(CHECKS_BUILD)/power_sources/no_grid.log 'FLW-094[12]' \
+	  $(CHECKS_OPENROAD) scripts/power_sources.tcl
+	sed '0,/"TopMetal1", /s/"TopMetal1", \([0-9.]*\)/"TopMetal1", 1\1/' $(POWER_SOURCES) > $(CHECKS_BUILD)/power_sources/moved.toml
+	! cmp -s $(POWER_SOURCES) $(CHECKS_BUILD)/power_sources/moved.toml
+	$(CHECKS_EXPECT) test-power-sources $(CHECKS_BUILD)/power_sources/moved.log 'differs from the layout' \
+	  $(MAKE) --no-print-directory check-power-sources POWER_SOURCES=$(CHECKS_BUILD)/power_sources/moved.toml

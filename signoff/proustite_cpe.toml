@@ -1,5 +1,5 @@
 # Proustite-CPE, base revision
-include = "signoff/proustite_cpe.limits.toml"
+include = ["signoff/proustite_cpe.limits.toml", "signoff/proustite_cpe.power.toml"]
 design = "design.json"
 patience = 4
 
