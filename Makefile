@@ -39,7 +39,7 @@ signoff:
 	echo "signoff: every step ran, and the verdict is the sign-off run's last line"
 
 signoff-build:
-	$(MAKE) --no-print-directory synth place cts route final NUM_CORES=8
+	$(MAKE) --no-print-directory synth place cts route final eco-stage NUM_CORES=8
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)

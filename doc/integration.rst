@@ -9,12 +9,11 @@ The functional interface is in ``doc/interface.rst``.
 Outline and pins
 ----------------
 
-The base revision's outline is 3,020 x 2,325 um (1.3 to 1 wide). It is
-provisional until the RTL freeze, when it is derived again from the routed
-area for 52% utilization. The north-east corner, 377.5 um wide and 465 um
-tall (x from 2,642.5 um, y from 1,860 um), is a keep-out for the chip's
-process and temperature monitor. The block draws no cell, wire or strap
-there on any layer.
+The outline is 3,130 x 2,408 um (1.3 to 1 wide), fixed at the RTL freeze
+for 52% utilization (``doc/plan.rst``, section RTL freeze and outline). The
+north-east corner, 391.25 um wide and 481.6 um tall (x from 2,738.75 um,
+y from 1,926.4 um), is a keep-out for the chip's process and temperature
+monitor. The block draws no cell, wire or strap there on any layer.
 
 Pins are on Metal3 on the west and east edges and on Metal2 on the south
 edge. Buses are placed lowest bit first, from south to north on the vertical
@@ -88,22 +87,31 @@ one-multiplexer forwarding path.
 Supply
 ------
 
-The block has one supply pair, ``VDD`` (1.2 V) and ``VSS``, on TopMetal1
-straps 4 um wide that run north to south at a 100 um pitch over the whole
-core. Connect the chip's TopMetal2 grid to these straps wherever it crosses
-them; the block draws nothing on TopMetal2. The static drop limit of 2% per
-rail (24 mV) is shared between the chip's grid and the block. The block
-takes half of it (12 mV).
+The block has one supply pair, ``VDD`` (1.2 V) and ``VSS``. Its pins are
+TopMetal1 straps, 4 um wide, that run north to south over the whole core in
+``VDD`` and ``VSS`` pairs at a 50 um pitch, with an extra pair in each
+channel between SRAMs that the regular pairs miss. Metal5 straps run east to
+west across the core and the SRAMs, and Metal1 rails feed the cells. The
+block draws nothing on TopMetal2.
 
-The block's drop was estimated with OpenROAD's static analysis at 206 mW
-(typical corner, an assumed input activity of 0.1, placement parasitics),
-fed where an assumed chip grid crosses the block's straps: TopMetal2 straps
-running east to west, ``VDD`` at y = 100 + 200 k um and ``VSS`` at
-y = 200 + 200 k um. It is 10.0 mV on ``VDD`` and 9.7 mV on ``VSS`` for the
-grid in use, and 5.4 and 5.2 mV for the planned grid of
-``flow/pdn_plan.tcl``, whose TopMetal1 pairs stand at a 50 um pitch
-(``runs/power_grid_plan.rst``). Both figures are estimates until the
-workload's power and the chip's real feed points are known.
+Connect the chip's TopMetal2 grid to the straps wherever it crosses them.
+The static drop is judged with the supply fed at the crossings of an
+assumed chip grid of TopMetal2 straps running east to west, ``VDD`` at
+y = 100 + 200 k um and ``VSS`` at y = 200 + 200 k um, on every TopMetal1
+strap of the same net (790 ``VDD`` and 792 ``VSS`` points, listed in
+``signoff/proustite_cpe.power.toml`` and generated from the layout by
+``scripts/power_sources.tcl``). If the chip's grid differs, regenerate
+the points and run the sign-off's ``ir`` check again. The static drop
+limit of 2% per rail (24 mV) is shared between the chip's grid and the
+block.
+
+At the workload's activity (the bench's ``workload`` run, typical corner,
+extracted parasitics) the block draws {POWER} mW, of which the SRAMs take
+{MACRO} mW and the clock network {CLOCK} mW. The sign-off's static drop is
+{IR_MV} mV ({IR_PCT}%) at the worst point of either rail. The kit's density
+rules for TopMetal1 were not checked on the block, whose straps cover
+about a sixth of the area. Chip-level fill must bring it to the kit's
+minimum.
 
 Test
 ----

@@ -414,9 +414,9 @@ Size
 ----
 
 The block is built with P = 4, one radix-4 butterfly a cycle, which gives a
-frame of 6,197 cycles against the 6,222 that the frame goal allows. The
-counts below are of the synthesized netlist, without the buffers that ABC
-inserts and that the flow removes at the floorplan.
+frame of 6,199 cycles in the workload run against the 6,222 that the frame
+goal allows. The counts below are of the synthesized netlist, without the
+buffers that ABC inserts and that the flow removes at the floorplan.
 
 =============================================== =========== ================
 netlist                                         cells       source
@@ -424,8 +424,9 @@ netlist                                         cells       source
 first synthesis, generic Yosys script, P = 4    39,208      units as first
                                                             written
 flow synthesis, ABC area script, P = 4          45,083      ``make synth``
-                                                            on the RTL of
-                                                            18:04
+                                                            before the
+                                                            freeze
+flow synthesis at the freeze, P = 4              44,921      ``make synth``
 FFT engine alone                                17,078      its own synthesis
 four accumulator lanes alone                    about 10,400
 =============================================== =========== ================
@@ -435,9 +436,40 @@ to come nearest. Only P = 4 is built. P = 2 would need two accumulator lanes
 and a butterfly that takes two cycles, so that two twiddle multipliers can
 serve its three products. Taking two lanes (about 5,200 cells) and one
 twiddle unit (about 4,500) from the measured count gives roughly 35,000, an
-estimate that no synthesis has checked. The flat count is 4,651 flops
-and 16 clock gates, and the flow adds about 6,600 tie cells for constant
-pins, mostly the resets of flops that have none.
+estimate that no synthesis has checked. At the freeze the flat count is
+4,678 flops and 21 clock gates, and the flow adds 4,446 tie cells for
+constant pins, mostly the resets of flops that have none.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at the commit that gave each FFT unit its own group gate
+and registered the frame tag in the accumulator. From then on an RTL change
+needs a reason from a report, a review finding or a failing test, and it is
+recorded in its commit.
+
+The outline is derived from the first route's area for 52% utilization,
+counted as standard-cell plus macro area over the core less the keep-out.
+That route held 830,828 um2 of standard cells (fill left out) and
+2,913,229 um2 of macros, 3,744,057 um2 in all, which calls for
+7,200,110 um2 of core less the keep-out. The outline adds about 1.5% for
+the hold and setup margins that the flow now repairs to.
+
+============================== ===================================
+item                           value
+============================== ===================================
+die                            3,130 x 2,408 um, 7,537,040 um2
+aspect                         1.30 to 1
+core                           (4.80, 3.78) to (3,125.28, 2,404.08) um
+keep-out                       391.25 x 481.6 um, from
+                               (2,738.75, 1,926.4) um
+core less the keep-out         7,305,450 um2
+cells and macros at 52%        3,798,834 um2
+============================== ===================================
+
+The macro rows, the risers, the pocket and the pins keep the coordinates of
+the first floorplan. The added width and height lie east of the rows and
+north of row 4.
 
 Units
 -----

@@ -127,3 +127,43 @@ floorplan-test:
 	@grep "^FAIL: .*reads without a warning" $(FLOW_LOGS)/ci_checks_bad_sdc.log
 	@grep "^FAIL: .*every port has a delay" $(FLOW_LOGS)/ci_checks_bad_sdc.log | cut -c1-160
 	@echo "floorplan-test: PASS, ci_checks rejected the bad database and the bad SDC"
+
+# Timing ECO on the routed block
+# The ECO reads sign-off's own extraction of the base variant's 6_final.odb
+# from ECO_SIGNOFF_OUT, the --out folder of a sign-off run, and writes the
+# variant repair through the finish and GDS steps.
+ECO_VARIANT = repair
+ECO_SIGNOFF_OUT ?= build/signoff/parasitics-route
+ECO_SPEFS = $(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+ECO_SETUP_MARGIN ?= 0.1
+ECO_HOLD_MARGIN ?= 0.08
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/proustite_cpe/$(ECO_VARIANT)
+
+ORFS_ECO = TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(FLOW_RTL)"
+
+.PHONY: eco-stage eco-parasitics
+eco-stage: $(ECO_SPEFS)
+	ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ORFS_ECO) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) do-gds
+
+eco-parasitics: $(ECO_SPEFS)
+
+# Sign-off's configuration names the base variant under build/orfs, so
+# under any other FLOW_WORK its SPEFs would be of another database
+$(ECO_SPEFS) &: $(FLOW_RESULTS)/6_final.odb
+	@if [ "$(FLOW_WORK)" != build/orfs ]; then \
+	  echo "eco-parasitics: sign-off extracts build/orfs only, so give ECO_SIGNOFF_OUT with SPEFs of $<"; \
+	  exit 1; \
+	fi
+	taskset -c $(FLOW_CPUS) signoff run signoff/proustite_cpe.toml -D variant=base --only parasitics \
+	  -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT)
+	@for spef in $(ECO_SPEFS); do \
+	  test -s $$spef || { echo "eco-parasitics: sign-off wrote no $$spef"; exit 1; }; \
+	done

@@ -3,10 +3,15 @@ include = ["signoff/proustite_cpe.limits.toml", "signoff/proustite_cpe.power.tom
 design = "design.json"
 patience = 4
 
+# The final layout is the timing ECO's (variant repair) on the routed base
+# variant. '-D variant=base' judges, or extracts, the routed base itself.
+[vars]
+variant = "repair"
+
 [files]
 synth = "build/orfs/results/ihp-sg13g2/proustite_cpe/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/proustite_cpe/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/proustite_cpe/base/6_final.gds"
+odb = "build/orfs/results/ihp-sg13g2/proustite_cpe/$variant/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/proustite_cpe/$variant/6_final.gds"
 
 # Scan ports, timed in both modes against the clock of their chain
 [[timing.port]]

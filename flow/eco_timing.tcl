@@ -1,0 +1,266 @@
+# Timing ECO on the routed block
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set started [clock seconds]
+set lap $started
+proc step_done {step} {
+  set now [clock seconds]
+  puts [format "eco_timing: %s took %d s" $step [expr {$now - $::lap}]]
+  set ::lap $now
+}
+
+proc report_slack {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco_timing: %s %s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, TNS %.2f ns" \
+      $label $corner \
+      [expr {[sta::worst_slack_scene $corner max] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $corner min] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e9}]]
+  }
+}
+
+# Each signal net with its pins, their cells and the cells' places
+proc net_pins {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+proc check_route {} {
+  if {![design_is_routed]} {
+    error "eco_timing: some nets are not routed"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco_timing: detailed routing left $violations violations"
+  return $violations
+}
+
+# Read both corners' views and the routed database
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Read sign-off's parasitics for each corner, then the SDC with the tree
+# built. The SPEF is read again after the SDC, as sign-off does, because
+# the SDC's arrival queries keep reduced nets that a later set_load misses.
+set spefs {}
+foreach corner $::env(CORNERS) {
+  set found [glob -nocomplain $::env(ECO_PARASITICS)/${corner}_*.spef]
+  if {[llength $found] != 1} {
+    error "eco_timing: need exactly one ${corner}_*.spef in $::env(ECO_PARASITICS), found [llength $found]"
+  }
+  dict set spefs $corner [lindex $found 0]
+  log_cmd read_spef -corner $corner [lindex $found 0]
+}
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+sta::set_gated_clk_checks_enabled 1
+dict for {corner spef} $spefs {
+  log_cmd read_spef -corner $corner $spef
+}
+step_done "reading"
+report_slack "before repair"
+
+# Keep the repair off the clock tree
+set clock_nets [sta::find_all_clk_nets]
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+puts "eco_timing: [llength $clock_nets] clock nets are dont_touch"
+
+# Take out the fill and start tracking changes for the global router
+remove_fillers
+
+# Give the global router the route stage's layers. The stage's own hook is
+# not sourced, since it also places diodes that a routed block already has.
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+log_cmd global_route -start_incremental
+set pins_before [net_pins]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Note the endpoints below the hold margin while every net still carries
+# sign-off's parasitics, with the nets of their paths and their setup
+# slack. The slack is asked for only after the paths are read, because a
+# new query frees them.
+set hold_paths {}
+foreach end [sta::find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set nets {}
+  foreach path_pin [[$end path] pins] {
+    if {![$path_pin is_top_level_port]} {
+      lappend nets [[[sta::sta_to_db_pin $path_pin] getNet] getName]
+    }
+  }
+  lappend hold_paths [$end pin] [lsort -unique $nets]
+}
+set hold_misses {}
+foreach {pin nets} $hold_paths {
+  dict set hold_misses [get_full_name $pin] [list $pin [get_property $pin slack_max] $nets]
+}
+puts "eco_timing: [dict size $hold_misses] endpoints below the hold margin"
+step_done "preparing"
+
+# Repair slew, load and fanout on sign-off's parasitics first
+log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+step_done "design repair"
+
+# Repair setup, then hold with a setup margin that it must not break.
+# Buffer removal stays off, because it crashed here in stitchTrees after
+# RSZ-0075 on a driver whose net carries sign-off's parasitics.
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+step_done "setup repair"
+log_cmd repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+step_done "hold repair"
+
+# Put a delay cell in front of each endpoint whose path the hold repair
+# left as it was. The repair estimates every net that it tries, and a long
+# net then reads more capacitance than sign-off's (0.16 against 0.11 pF at
+# 830 um), so its endpoint seems to pass while it still misses. The cell
+# takes about 0.7 ns at the slow corner, so setup needs 1 ns to spare.
+set delay_cell sg13g2_dlygate4sd3_1
+set delay_cost 1.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pins_repaired [net_pins]
+set mended 0
+dict for {name miss} $hold_misses {
+  lassign $miss pin setup nets
+  set unchanged 1
+  foreach net $nets {
+    if {![dict exists $pins_repaired $net] || [dict get $pins_repaired $net] ne [dict get $pins_before $net]} {
+      set unchanged 0
+    }
+  }
+  if {!$unchanged} {
+    continue
+  }
+  if {[$pin is_top_level_port] || $setup < $::env(ECO_SETUP_MARGIN) + $delay_cost} {
+    puts "eco_timing: left $name, a port or with $setup ns of setup slack"
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_hold$mended -net_name eco_hold_net$mended
+  puts "eco_timing: put $delay_cell in front of $name"
+  incr mended
+}
+puts "eco_timing: $mended endpoints got a delay cell after the hold repair"
+report_slack "after repair, new nets estimated"
+
+# Count what the repair changed
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $masters_before] - ([llength [$block getInsts]] - $added)}]
+puts "eco_timing: $added cells added, $resized resized, $removed removed"
+
+# Legalize the new and resized cells only. Every other cell is locked
+# for the placer and released after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step_done "legalization"
+
+# Drop the wires of every net whose pins changed, moved or were swapped
+set rerouted 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco_timing: $rerouted nets to route again"
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+
+# Route the changed nets globally, then in detail
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+step_done "global routing"
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+log_cmd detailed_route {*}$route_args
+set violations [check_route]
+step_done "detailed routing"
+
+# Repair antennas on the new wires and route their diodes
+set rounds 0
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+while {$antennas > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  if {![repair_antennas]} {
+    break
+  }
+  log_cmd detailed_route {*}$route_args
+  set violations [check_route]
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+  incr rounds
+}
+puts "eco_timing: $rounds rounds of antenna repair left $antennas violations"
+step_done "antenna repair"
+
+# Fill the rows and connect the supplies of the new cells
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Write the variant's filled database and SDC for the finish step, or
+# keep the failed database for a look
+if {$violations > 0 || $antennas > 0} {
+  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  error "eco_timing: $violations routing and $antennas antenna violations remain"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+puts [format "eco_timing: done in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
