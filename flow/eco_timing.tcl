@@ -83,14 +83,13 @@ foreach net $clock_nets {
 }
 puts "eco_timing: [llength $clock_nets] clock nets are dont_touch"
 
-# Take out the fill and start tracking changes for the global router
+# Take out the fill
 remove_fillers
 
 # Give the global router the route stage's layers. The stage's own hook is
 # not sourced, since it also places diodes that a routed block already has.
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
-log_cmd global_route -start_incremental
 set pins_before [net_pins]
 set masters_before {}
 foreach inst [$block getInsts] {
@@ -118,6 +117,28 @@ foreach {pin nets} $hold_paths {
 }
 puts "eco_timing: [dict size $hold_misses] endpoints below the hold margin"
 step_done "preparing"
+
+# Take out the chains of rebuffer cells that timing repair strung along
+# side paths. One such chain of 14 single-drive buffers cost 1.4 ns on the
+# worst setup path of the base variant. A buffer goes when its input comes
+# from another rebuffer cell.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+      lappend chained [$inst getName]
+    }
+  }
+}
+puts "eco_timing: [llength $chained] rebuffer cells in chains"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+step_done "chain removal"
 
 # Repair slew, load and fanout on sign-off's parasitics first
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -200,26 +221,32 @@ foreach inst $locked {
 check_placement -verbose
 step_done "legalization"
 
-# Drop the wires of every net whose pins changed, moved or were swapped
+# Count the nets whose pins changed, moved or were swapped, then drop
+# every wire and route the block again. The incremental global router
+# stops on the nets that buffer removal merges (GRT-0703), and a full
+# route of the block takes about 15 minutes on 8 threads.
 set rerouted 0
 dict for {name pins} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    incr rerouted
+  }
+}
+puts "eco_timing: $rerouted nets changed"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [[$block findNet $name] getWire]
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
-puts "eco_timing: $rerouted nets to route again"
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
 
-# Route the changed nets globally, then in detail
-log_cmd global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Route the block globally, then in detail
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 step_done "global routing"
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -254,6 +281,23 @@ step_done "antenna repair"
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+
+# Give every port's net the port's name. The scan stitching left each
+# scan input's port on a net of its own and its old net on the buffer's
+# output, and the written netlist then joined the port to the wrong net.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    $other rename "[string map {[ _ ] {}} $name]_buffered"
+  }
+  $net rename $name
+  puts "eco_timing: named the net of port $name after it"
+}
 
 # Write the variant's filled database and SDC for the finish step, or
 # keep the failed database for a look
