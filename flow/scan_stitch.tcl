@@ -241,13 +241,23 @@ foreach bterm [$block getBTerms] {
   lassign [$bterm getFirstPinLocation] found x y
   set base [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${base}_buffer]
-  set port_net [odb::dbNet_create $block ${base}_port]
   if {[$bterm getIoType] eq "INPUT"} {
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $net
+    set buffered_net [odb::dbNet_create $block ${base}_buffered]
+    foreach iterm $buffer_pins {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+    foreach iterm $other_pins {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
   } else {
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block ${base}_port]
+    }
     $bterm disconnect
     $bterm connect $port_net
     [$buffer findITerm A] connect $net

@@ -143,3 +143,43 @@ standard cell area without the macros.
      - 0 (router)
      - 830,828
      - first_route.rst
+   * - 2026-12-25
+     - RTL of the freeze (f69b8ad), 92,713 cells, outline 3,130 x 2,408 um
+     - run A: gates where placed, detailed route, fill, GDS (40 min on 8 threads), sign-off
+     - 0.256
+     - 0.0
+     - -0.040
+     - 0
+     - 0
+     - 855,885
+     - freeze_routes.rst
+   * - 2026-12-25
+     - RTL of the freeze
+     - clock tree stage only, four placements of the gates (runs C, E1, E2, E3)
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     - clock_tree_regions.rst
+   * - 2026-12-25
+     - RTL of the freeze
+     - run E3: gates cloned for regions of 16 sinks or more, planned grid, routed, sign-off
+     - 0.275
+     - 0.0
+     - -0.126
+     - 0
+     - 0
+     - 846,624
+     - freeze_routes.rst
+   * - 2026-12-26
+     - RTL of the freeze
+     - run G: enclosed areas blocked, gates cloned for every region, routed (54 min on 8 threads), sign-off's parasitics
+     - -1.266
+     - -5.64
+     - 0.008
+     - 0
+     - not run
+     - 850,509
+     - timing_eco.rst
