@@ -143,4 +143,6 @@ lists them), and model checks by their ``make model-check`` names.
      - medium
      - Clock-path slew is measured at all three corners in both modes, and
        the tree is built against the limit at the slow corner.
-     - the project's clock script after the clock tree (not built yet)
+     - ``make check-clock-report`` on the final layout measures every
+       clock-tree pin at all three corners in both modes and passed; the
+       sign-off's own typical-corner check still finds 3 pins over 150 ps

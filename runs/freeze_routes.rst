@@ -48,10 +48,10 @@ electrical               42 pins over the slew limit (3.9 ns   47 pins over the 
                                                                buffer
 utilization (own check)  51.59%                                51.47%
 no TopMetal2 (own)       not run                               pass, nothing in the keep-out
-DRC, LVS                 clean, clean                          see below
+DRC, LVS                 clean, clean                          clean, clean
 gatesim, equiv, rtl,     pass                                  pass
 structure, crossings
-power, IR drop           47.5 mW, 1.09 mV (0.09%)              see below
+power, IR drop           47.5 mW, 1.09 mV (0.09%)              47.5 mW, 0.61 mV (0.05%)
 =======================  ====================================  ====================================
 
 Diagnosis
