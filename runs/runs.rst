@@ -183,3 +183,13 @@ standard cell area without the macros.
      - not run
      - 850,509
      - timing_eco.rst
+   * - 2026-12-26
+     - RTL of the freeze
+     - run G with the timing ECO (variant repair, full reroute, 28 min), sign-off on the final layout
+     - -0.441
+     - -1.563
+     - 0.044
+     - 0
+     - 0
+     - 851,576
+     - timing_eco.rst

@@ -48,12 +48,25 @@ net after its port.
 =======================================  ===============  ===============
 figure                                   base (G)         repair
 =======================================  ===============  ===============
-setup WNS, func, slow (ns)               -1.266           «SETUP»
-setup TNS, func, slow (ns)               -5.64            «TNS»
-hold WNS, slow and fast (ns)             0.008, 0.029     «HOLD»
+setup WNS, func, slow (ns)               -1.266           -0.441
+setup TNS, func, slow (ns)               -5.64            -1.563
+hold WNS, slow and fast (ns)             0.008, 0.029     +0.044 (worst)
 cells added, resized, removed                             48, 21, 120
 =======================================  ===============  ===============
 
 The base column is the ECO script's own timing with the sign-off's
 parasitics, which equals the sign-off's slack check on the base variant.
 The repair column is the sign-off run on the final layout.
+
+The stage took 28 minutes on 8 threads, most of it in the full detailed
+route (892 s) and three rounds of antenna repair (188 and 9 diodes),
+since the fresh global route had no antenna repair of its own. The
+estimate inside the stage read -0.108 ns before the reroute. After it, the
+sign-off read -0.441 ns on 7 endpoints of the same lane's power path,
+which now misses through its logic (about 7.5 ns of squares and sums) and
+the wires from S1 to S2, not through a buffer chain. Hold is met at every
+corner. The next step for this path is a pipeline register at the lane's
+power output, an RTL change with this report as its reason. Repairing
+antennas on the global routes inside the stage would save two detailed
+routes.
+
