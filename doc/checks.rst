@@ -55,7 +55,9 @@ Scan flush
 every chain with ``scripts/scan_chains.tcl``. A chain starts at
 ``scan_in[n]``, follows each scan flop's ``Q`` to the next flop's ``SCD``
 through any buffers, delay cells and inverters, and must end on
-``scan_out[n]``. The trace fails on a fork, a cut, a loop, a flop whose
+``scan_out[n]``. The two-input AND gate at a chain's end, which holds
+``scan_out[n]`` low while ``scan_en`` is low, is passed only when its other
+input comes from the ``scan_en`` port. The trace fails on a fork, a cut, a loop, a flop whose
 ``SCE`` is not driven from ``scan_en``, a chain whose flops are clocked from
 more than one port or from the wrong one, and a scan flop that is in no
 chain.
@@ -181,6 +183,9 @@ test                   planted fault                              expected failu
 ====================== ========================================== ===================================
 ``test-scan-flush``    one flop's scan input cut in the placed    the chain reported cut, its pattern
                        database (``scan_flush_cut_chain.tcl``)    not seen at ``scan_out``
+``test-scan-flush``    chain 0's end gate opened by ``scan_mode`` chain 0 reported cut at its end
+                       instead of ``scan_en`` in the placed
+                       database (``scan_flush_foreign_gate.tcl``)
 ``test-x-after-reset`` ``est_valid`` left out of the reset in a   ``est_valid`` unknown in reset
                        copy of the RTL
                        (``x_after_reset_unreset.sed``)

@@ -120,4 +120,7 @@ Scan has eight chains: ``scan_in[0:6]`` to ``scan_out[0:6]`` on ``clk``
 and ``scan_in[7]`` to ``scan_out[7]`` on ``ring_clk``. Hold ``scan_mode``
 high for scan (every clock gate transparent, resets released) and
 ``scan_en`` high to shift; run both clocks at 40 ns in shift. Hold both low
-in use. The SRAMs' BIST ports are tied off inside the block.
+in use. Each chain ends on an AND gate with ``scan_en``, so ``scan_out``
+stays low in use and shows the chain only while ``scan_en`` is high; the
+first shift cycle after a capture shows the last flop's captured value as
+usual. The SRAMs' BIST ports are tied off inside the block.

@@ -209,7 +209,20 @@ foreach chain $chains {
     [$inst findITerm SCD] connect $previous
     set previous [terminal_net [$inst findITerm Q] "[$inst getName]_scan_q"]
   }
-  drive_scan_out "scan_out\[$number\]" $previous
+  # Gate the chain's end with scan_en, so that scan_out stays low in
+  # functional operation as the RTL's tie does. The last flop of a chain
+  # may have no reset, and a four-state simulation then read scan_out
+  # unknown after reset.
+  set last_flop [lindex $chain end]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_out_gate$number]
+  set gated [odb::dbNet_create $block scan_out_gated$number]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm X] connect $gated
+  lassign [$last_flop getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  drive_scan_out "scan_out\[$number\]" $gated
   set first [[lindex $chain 0] getName]
   set last [[lindex $chain end] getName]
   puts "Scan: chain $number has [llength $chain] flops, from $first to $last"

@@ -85,6 +85,12 @@ test-scan-flush:
 	  'trace: fork_or_cut' \
 	  $(CHECKS_RUN) python3 scripts/scan_flush.py --odb $(CHECKS_BUILD)/scan_flush/cut_chain.odb \
 	  --threads $(CHECKS_THREADS) --out $(CHECKS_BUILD)/scan_flush/cut_chain
+	CHECK_ODB=$(CHECKS_PLACED_ODB) BAD_ODB=$(CHECKS_BUILD)/scan_flush/foreign_gate.odb \
+	  $(CHECKS_OPENROAD) tests/cases/scan_flush_foreign_gate.tcl
+	$(CHECKS_EXPECT) test-scan-flush $(CHECKS_BUILD)/scan_flush/foreign_gate.log \
+	  '^scan_flush: +0 .*trace: fork_or_cut' \
+	  $(CHECKS_RUN) python3 scripts/scan_flush.py --odb $(CHECKS_BUILD)/scan_flush/foreign_gate.odb \
+	  --threads $(CHECKS_THREADS) --out $(CHECKS_BUILD)/scan_flush/foreign_gate
 
 test-utilization:
 	mkdir -p $(CHECKS_BUILD)/utilization

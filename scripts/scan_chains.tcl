@@ -39,6 +39,19 @@ proc is_scan_flop {inst} {
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
+# A two-input AND gate whose other input comes from the scan_en port
+proc enable_gate {inst pin} {
+  if {![regexp {^sg13g2_and2_} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne $pin} {
+      return [expr {[$iterm getNet] ne "NULL" && [source_port $iterm] eq "scan_en"}]
+    }
+  }
+  return 0
+}
+
 # Collect the scan inputs and output ports that a net reaches through repeaters
 proc chain_loads {net polarity depth} {
   set loads {}
@@ -58,6 +71,14 @@ proc chain_loads {net polarity depth} {
     set pin [[$iterm getMTerm] getName]
     if {[is_scan_flop $inst] && $pin eq "SCD"} {
       lappend loads [list flop $inst $polarity]
+      continue
+    }
+    # The AND gate at a chain's end passes the chain while scan_en is high
+    if {[enable_gate $inst $pin]} {
+      set output [output_iterm $inst]
+      if {$output ne "NULL"} {
+        lappend loads {*}[chain_loads [$output getNet] $polarity [expr {$depth + 1}]]
+      }
       continue
     }
     set inversion [repeater_polarity $inst]
