@@ -13,43 +13,8 @@ set max_rounds 40
 # of the 0.4 ns hold of the macro inputs and gives the read path more room
 set sram_lead [expr {[info exists ::env(CTS_SRAM_LEAD)] ? $::env(CTS_SRAM_LEAD) : 0.3}]
 
-proc pin_cell {pin} {
-  return [get_property [get_cells -of_objects $pin] ref_name]
-}
-
-proc output_net {cell} {
-  set pin [get_pins -of_objects $cell -filter "direction == output"]
-  return [get_nets -quiet -of_objects $pin]
-}
-
-# Collect the sinks below a branch root, through clock buffers only
-proc branch_sinks {root} {
-  set sinks {}
-  set nets [list [output_net [get_cells -of_objects $root]]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq ""} {
-      continue
-    }
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      if {[regexp {^sg13g2_buf_} [pin_cell $pin]]} {
-        lappend nets [output_net [get_cells -of_objects $pin]]
-      } else {
-        lappend sinks $pin
-      }
-    }
-  }
-  return $sinks
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
+source [file join [file dirname [info script]] clock_branches.tcl]
+set ::balance_tag cts_balance
 
 # Every inserted buffer and net below gets a base name of its own. The
 # resizer numbers both from one counter, and a cell that shares its name
@@ -136,33 +101,7 @@ foreach net [clock_nets] {
 puts "cts_balance: split wide clock nets with $split buffers"
 estimate_parasitics -placement
 
-# Find the branch roots
-set roots {}
-foreach cell [get_cells *] {
-  set ref [get_property $cell ref_name]
-  set name [get_full_name $cell]
-  if {[string match sg13g2_slgcp_* $ref]} {
-    lappend roots [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-  } elseif {[regexp {^clk_s[12][a-z_]*_registers[0-9]*$} $name]} {
-    lappend roots [get_pins -of_objects $cell -filter "lib_pin_name == A"]
-  }
-}
-
-# Measure each branch and mark the ones that clock only SRAMs
-set branches {}
-foreach root $roots {
-  set sinks [branch_sinks $root]
-  if {![llength $sinks]} {
-    continue
-  }
-  set macro_only 1
-  foreach sink $sinks {
-    if {![string match RM_IHPSG13_* [pin_cell $sink]]} {
-      set macro_only 0
-    }
-  }
-  lappend branches [list $root $sinks $macro_only]
-}
+set branches [clock_branches]
 
 # Set the target at the latest register branch
 proc branch_target {branches} {
@@ -176,19 +115,6 @@ proc branch_target {branches} {
   return $target
 }
 
-proc branch_report {label branches target lead} {
-  puts [format "cts_balance: %s, target %.3f ns, SRAMs %.3f ns earlier" $label $target $lead]
-  foreach branch $branches {
-    lassign $branch root sinks macro_only
-    set values {}
-    foreach sink $sinks {
-      lappend values [get_property $sink arrival_max_rise]
-    }
-    puts [format "cts_balance:   %-45s %5d sinks, root %.3f, mean %.3f, %.3f to %.3f ns%s" \
-      [get_full_name $root] [llength $sinks] [get_property $root arrival_max_rise] [mean_arrival $sinks] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$macro_only ? " (SRAM)" : ""}]]
-  }
-}
 set target [branch_target $branches]
 branch_report before $branches $target $sram_lead
 

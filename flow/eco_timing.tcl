@@ -1,4 +1,9 @@
 # Timing ECO on the routed block
+#
+# Reads sign-off's parasitics of the routed base variant, balances the
+# clock branches on them (eco_clock_balance.tcl), repairs loads and slews
+# (eco_electrical.tcl), then setup and hold, and routes the block again.
+# ECO_DRY_RUN=1 stops before any cell moves, after the repair's estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set started [clock seconds]
@@ -76,6 +81,18 @@ dict for {corner spef} $spefs {
 step_done "reading"
 report_slack "before repair"
 
+# Note every cell's master before any change. Legalization moves only the
+# cells that are new or resized since, the clock buffers below included.
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Balance the clock branches on these parasitics
+source [file join [file dirname [info script]] eco_clock_balance.tcl]
+step_done "clock balance"
+report_slack "after clock balance"
+
 # Keep the repair off the clock tree
 set clock_nets [sta::find_all_clk_nets]
 foreach net $clock_nets {
@@ -91,10 +108,6 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set pins_before [net_pins]
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
 
 # Note the endpoints below the hold margin while every net still carries
 # sign-off's parasitics, with the nets of their paths and their setup
@@ -140,7 +153,9 @@ if {[llength $chained]} {
 }
 step_done "chain removal"
 
-# Repair slew, load and fanout on sign-off's parasitics first
+# Repair slew and load on sign-off's parasitics first, then what is left
+source [file join [file dirname [info script]] eco_electrical.tcl]
+step_done "electrical repair"
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 step_done "design repair"
 
@@ -189,6 +204,12 @@ dict for {name miss} $hold_misses {
 puts "eco_timing: $mended endpoints got a delay cell after the hold repair"
 report_slack "after repair, new nets estimated"
 
+# A dry run stops here, before any cell moves or wire changes
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+  puts "eco_timing: dry run, nothing written"
+  exit
+}
+
 # Count what the repair changed
 set added 0
 set resized 0
@@ -200,7 +221,12 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-set removed [expr {[dict size $masters_before] - ([llength [$block getInsts]] - $added)}]
+set removed 0
+dict for {name master} $masters_before {
+  if {![string match sg13g2_fill_* $master] && [$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
 puts "eco_timing: $added cells added, $resized resized, $removed removed"
 
 # Legalize the new and resized cells only. Every other cell is locked

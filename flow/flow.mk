@@ -135,7 +135,10 @@ floorplan-test:
 ECO_VARIANT = repair
 ECO_SIGNOFF_OUT ?= build/signoff/parasitics-route
 ECO_SPEFS = $(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
-ECO_SETUP_MARGIN ?= 0.1
+# The repair's setup margin on its estimates of the new nets. With 0.1 the
+# ECO on run G's base estimated +0.106 ns, and sign-off read -0.054 ns
+# after the reroute (variant repair2); with 0.25 it estimates +0.255 ns.
+ECO_SETUP_MARGIN ?= 0.25
 ECO_HOLD_MARGIN ?= 0.08
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/proustite_cpe/$(ECO_VARIANT)
 
