@@ -193,3 +193,13 @@ standard cell area without the macros.
      - 0
      - 851,576
      - timing_eco.rst
+   * - 2026-12-26
+     - RTL of the freeze
+     - run G with the ECO that balances the clock on sign-off's parasitics (variant repair2, 35 min on 7 threads), sign-off of slack, clocks and electrical
+     - -0.054
+     - -0.064
+     - 0.020
+     - 0
+     - not run
+     -
+     - clock_balance_eco.rst
