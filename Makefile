@@ -34,7 +34,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-build || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory checks-final checks-tests check-power-sources || status=1; \
+	$(MAKE) --no-print-directory -k checks-final checks-tests check-power-sources || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the steps above"; exit 1; fi; \
 	echo "signoff: every step ran, and the verdict is the sign-off run's last line"
 
