@@ -99,7 +99,7 @@ ci-checks:
 
 # Bad-input test of the floorplan check
 BAD_FLOORPLAN_FAULTS = "work_bank0.u_macro stays off the riser" "octant_table1.u_macro is MX" \
-  "every pin on its side" "routing blockage on TopMetal2" "chain 3 from scan_in"
+  "every pin on its side" "routing blockage on TopMetal2" "chain 3 from scan_in" "chain 5 from scan_in"
 
 .PHONY: floorplan-test
 floorplan-test:

@@ -363,13 +363,27 @@ foreach group {smp_valid smp_i smp_q} {
 }
 check $in_order "sample pins rise in bit order: smp_valid, smp_i, smp_q"
 
-# Trace the scan chains from scan_in through SCD and Q, past buffers
+# Trace the scan chains from scan_in through SCD and Q, past buffers and
+# past the AND gate at a chain's end whose other input is on scan_en
+proc enable_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![info exists ::enable_loads] || ![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {[$other isInputSignal] && [[$other getMTerm] getName] ne [[$iterm getMTerm] getName]} {
+      return [dict exists $::enable_loads "[$inst getName]/[[$other getMTerm] getName]"]
+    }
+  }
+  return 0
+}
+
 proc net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      if {[string match sg13g2_buf* [[$inst getMaster] getName]] || [enable_gate $iterm]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend loads {*}[net_loads [$output getNet]]

@@ -61,4 +61,13 @@ if {[info exists first]} {
   puts "bad_floorplan: opened scan chain 3 after [$first getName]"
 }
 
+# Open the gate at the end of scan chain 5 from scan_mode instead of scan_en
+set gate [$block findInst scan_out_gate5]
+set mode [$block findBTerm scan_mode]
+if {$gate ne "NULL" && [$mode getNet] ne "NULL"} {
+  [$gate findITerm B] disconnect
+  [$gate findITerm B] connect [$mode getNet]
+  puts "bad_floorplan: put scan_out_gate5/B on scan_mode"
+}
+
 write_db $::env(BAD_ODB)
