@@ -106,9 +106,10 @@ limit of 2% per rail (24 mV) is shared between the chip's grid and the
 block.
 
 At the workload's activity (the bench's ``workload`` run, typical corner,
-extracted parasitics) the block draws 46.6 mW, of which the SRAMs take
-14.8 mW and the clock network 13.0 mW. The sign-off's static drop is
-0.52 mV (0.04%) at the worst point of either rail. The kit's density
+extracted parasitics) the block draws 46.3 mW, of which the SRAMs take
+14.7 mW and the clock network 12.7 mW. The sign-off's static drop is
+0.67 mV (0.056%) on ``VDD`` and 0.45 mV on ``VSS`` at the worst point
+(the clean rebuild of commit 1415686 by ``make signoff``). The kit's density
 rules for TopMetal1 were not checked on the block, whose straps cover
 about a sixth of the area. Chip-level fill must bring it to the kit's
 minimum.

@@ -58,3 +58,85 @@ run. ``make signoff`` ended with ``signoff: FAIL, see the steps above``.
 Two changes followed from it: each chain's end is gated with ``scan_en``
 (commit 38fff0b), and ``make signoff`` runs its checks with ``make -k``
 (commit c8a117d).
+
+Commit 1415686
+--------------
+
+With the clock balance and the load repair in the ECO (``clock_balance_eco.rst``),
+the gated chain ends and a setup margin of 0.25 ns, on CPUs 7 to 14 (the
+flow on 8 threads, the sign-off with ``-j 8``), from 05:45 on 2026-12-26.
+CPU 7 was shared with the rebuild of a3124dd until 07:01.
+
+======================================= ===================
+step                                    finished
+======================================= ===================
+synthesis                               05:46
+placement with scan stitching           05:53
+clock tree                              05:59
+routing, fill, base variant's GDS       06:47 (four rounds of antenna repair)
+sign-off extraction, timing ECO, GDS    07:30 (ECO 30.9 min)
+sign-off run with ``--record``          08:35 (DRC 3,392 s)
+======================================= ===================
+
+The ECO's own lines::
+
+  eco_timing: before repair slow: setup WNS -1.161 ns, TNS -7.81 ns, hold WNS 0.030 ns
+  eco_clock_balance: 30 branches, 197 chain buffers of 0.118 ns each
+  eco_clock_balance: added 0 and dropped 101 balance buffers
+  eco_clock_balance: 9 register clock pins got a buffer of their own
+  eco_timing: after clock balance slow: setup WNS -0.768 ns, TNS -3.09 ns, hold WNS 0.113 ns
+  eco_electrical: before: 13 slew and 26 load violations
+  eco_electrical: 94 cells upsized, 51 output buffers, 26 SRAM pin buffers
+  eco_timing: after repair, new nets estimated slow: setup WNS 0.323 ns, hold WNS 0.255 ns
+  eco_timing: after repair, new nets estimated fast: setup WNS 3.486 ns, hold WNS 0.081 ns
+  eco_timing: 134 cells added, 94 resized, 300 removed
+  eco_timing: 656 nets changed
+  eco_timing: detailed routing took 958 s             (0 violations)
+  eco_timing: 2 rounds of antenna repair left 0 violations
+  eco_timing: done in 30.9 min
+
+The sign-off's last line::
+
+  SIGNOFF FAIL proustite_cpe (not signed off): 26 passed; failed: slack, electrical;
+  not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Both failures are the same item, ``pending/*``: "nothing fails under the
+pending row ... remove the row". Every timing and electrical item passed:
+
+=============== ============== ============== ==============
+mode and corner setup (ns)     hold (ns)      electrical
+=============== ============== ============== ==============
+func, slow      +0.025         +0.238         none over
+func, typ       +2.668         +0.148         none over
+func, fast      +3.561         +0.049         none over
+shift, slow     +7.542         +0.238         none over
+shift, typ      +8.546         +0.148         none over
+shift, fast     +9.070         +0.049         none over
+=============== ============== ============== ==============
+
+The worst setup path is still accumulator lane 0's power path. Clock-pin
+slew at typ 104.2 ps (at most 150); port-register skew for ``clk``
+0.191 ns at slow (at most 0.5); DRC 0 markers; LVS clean; static drop
+0.67 mV on ``VDD``; power 46.3 mW. The project's checks on the final
+layout: four-state (RTL and final netlist), utilization 51.55%, scan flush
+(4,678 flops), clock report (``clk`` 0.862 to 2.250 ns at slow) and
+TopMetal2 all passed.
+
+``make signoff`` ended at 08:38 with ``signoff: FAIL, see the steps above``,
+from the sign-off step alone: ``checks-final``, ``checks-tests`` (every
+bad input rejected) and ``check-power-sources`` passed.
+
+Sign-off of the same layout with the pending rows cleared
+---------------------------------------------------------
+
+Commit 33be9a6 clears the two rows. In a clean clone of it, with its
+``build`` a link to the rebuild's, ``signoff run signoff/proustite_cpe.toml
+-j 7 --record`` ran on CPUs 0 to 6 from 07:48 to 08:43::
+
+  SIGNOFF PASS proustite_cpe: 28 passed; not applicable: lock, frozen, rebuilt,
+  levels, faults, record
+
+It wrote the figures of ``runs/signoff.csv`` (setup +0.024629 ns, hold
++0.048987 ns, power 46.348 mW, cell area 852,654 um2). The lock check is
+not applicable in a clone; ``signoff run --only lock`` in the working copy
+passed (2 of 2 items).

@@ -203,3 +203,23 @@ standard cell area without the macros.
      - not run
      -
      - clock_balance_eco.rst
+   * - 2026-12-26
+     - RTL of the freeze, commit a3124dd
+     - clean rebuild by make signoff (2 h 50 min on 8 threads), first ECO, sign-off OPEN
+     - -0.600
+     -
+     - 0.065
+     - 0
+     - 0
+     - 851,594
+     - clean_rebuilds.rst
+   * - 2026-12-26
+     - RTL of the freeze, commit 1415686
+     - clean rebuild by make signoff (2 h 52 min on 8 threads), ECO with clock balance and load repair; sign-off PASS with the pending rows cleared
+     - 0.025
+     - 0.0
+     - 0.049
+     - 0
+     - 0
+     - 852,654
+     - clean_rebuilds.rst

@@ -19,18 +19,25 @@ alone.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit f69b8ad, and
+The first full pass is complete. The RTL is frozen at commit f69b8ad, and
 the outline of 3,130 x 2,408 um is derived from the routed area
-(`doc/plan.rst`, section RTL freeze and outline). The flow runs from RTL to
-GDS: synthesis, placement with scan stitching, the clock tree of the plan,
-routing, and a timing ECO on the routed database that repairs with the
-sign-off's own parasitics. The sign-off run on the final layout (with
-`--record`) ended in SIGNOFF FAIL: 26 checks passed, slack, clocks and
-electrical were open on their pending rows, and record failed only because
-its pending row still stood although the run had just written
-`runs/signoff.csv`. That row is now removed. Every miss is listed in
-`signoff/pending` with its figure.
-The ECO revision (moved sample pins, tighter budgets) has not been started.
+(`doc/plan.rst`, section RTL freeze and outline). `make signoff` builds
+the block from RTL to GDS in a clean checkout: synthesis, placement with
+scan stitching, the clock tree of the plan, routing, and a timing ECO on
+the routed database that balances the clock and repairs loads and timing
+on the sign-off's own parasitics, then the sign-off and the project's
+checks.
+
+The block is **signed off** (SIGNOFF PASS). The sign-off ran on the final
+layout of REBUILD, the clean `make signoff` of commit 1415686, with the
+configuration of commit 33be9a6 (no pending row) and `--record`: 28
+checks passed, none failed, and lock, frozen, rebuilt, levels, faults and
+record were not applicable in that clone. The lock check, run alone in the
+working copy, passed. REBUILD's own sign-off run had
+ended in SIGNOFF FAIL only because its pending rows for slack and
+electrical had nothing left under them; every project check passed there.
+The ECO revision (moved sample pins, tighter budgets) has not been
+started.
 
 The block is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply: the sign-off already times the whole
@@ -38,65 +45,73 @@ block flat.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 10 ns, slow corner, 5% OCV, 0.3 ns setup uncertainty | WNS -0.441 ns at slow/func, 7 endpoints, TNS -1.563 ns (accumulator lane 0's power path); shift mode met | FINAL |
-| hold | 50 ps uncertainty, every corner and mode | met, worst slack +0.044 ns | FINAL |
-| insertion delay | at most 3.0 ns at the slow corner | `clk` 0.82 to 2.94 ns, `ring_clk` 0.99 to 1.27 ns | FINAL |
-| clock-pin slew | 150 ps at the typical corner | 296.6 ps on 3 of 4,678 register clock pins; every tree pin within Liberty's limits at all corners | FINAL |
-| electrical | Liberty and SDC limits | 7 SRAM input pins over 0.595 ns (worst 0.694 ns), 16 outputs over 300 fF (worst 399.5 fF), slow corner | FINAL |
-| frame period | at most 6 x (4,096/P + 13) = 6,222 cycles | 6,199 cycles at P = 4 | FINAL |
-| size | about 32,000 cells | 44,921 cells without buffers, 4,678 flops, 21 clock gates; 60,679 placed cells | SYNTH, FINAL |
-| utilization | 52% of the core less the keep-out | 51.53% | FINAL |
+| clock | 10 ns, slow corner, 5% OCV, 0.3 ns setup uncertainty | setup met in both modes at every corner; worst +0.025 ns at slow/func, +7.542 ns in shift | REBUILD |
+| hold | 50 ps uncertainty, every corner and mode | met, worst +0.049 ns (fast corner, both modes) | REBUILD |
+| insertion delay | at most 3.0 ns at the slow corner | `clk` 0.862 to 2.250 ns, `ring_clk` 0.988 to 1.221 ns | REBUILD |
+| clock-pin slew | 150 ps at the typical corner | 104.2 ps worst of 4,678 register clock pins; every tree pin within Liberty's limits at all corners | REBUILD |
+| port-register skew | within the sign-off's limit of the mean | `clk` 0.191 ns (at most 0.5), `ring_clk` 0.137 ns (at most 1.2) at the slow corner | REBUILD |
+| electrical | Liberty and SDC limits | none over; worst SRAM input slew 0.545 ns of 0.595, worst load 57.6 fF of 64 (an SRAM output), slow corner | REBUILD |
+| frame period | at most 6 x (4,096/P + 13) = 6,222 cycles | 6,199 cycles at P = 4 | REBUILD |
+| size | about 32,000 cells | 44,901 cells without buffers, 4,678 flops, 21 clock gates; 60,738 placed cells | REBUILD |
+| utilization | 52% of the core less the keep-out | 51.55% | REBUILD |
 | outline | 1.3:1 wide, fixed at the RTL freeze | 3,130 x 2,408 um (1.300 to 1) | FREEZE |
-| power | at the workload's activity | 46.6 mW, of which SRAMs 14.8 mW and clock 13.0 mW | FINAL |
-| static IR drop | 2% per rail | 0.52 mV (0.04%), fed at 790 `VDD` and 792 `VSS` points of an assumed TopMetal2 grid | FINAL |
-| testbench | passes on RTL, under 40 s | 12 of 12 runs; passes on the synthesized and final netlists too (gatesim) | FINAL |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches | FINAL |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed below | FINAL |
-| equivalence, crossings | clean | final netlist equal to the synthesized one and to the RTL; crossings pass | FINAL |
-| routing, antennas | clean | no overflow, 0 router violations, 0 antenna violations | FINAL |
-| DRC, LVS | clean | DRC 0 markers, LVS clean | FINAL |
-| scan | 8 chains, flushed on the final netlist | 8 chains, 4,678 flops flushed | FINAL |
+| power | at the workload's activity | 46.3 mW, of which SRAMs 14.7 mW and clock 12.7 mW | REBUILD |
+| static IR drop | 2% per rail | 0.67 mV (0.056%) on `VDD`, 0.45 mV on `VSS`, fed at 790 `VDD` and 792 `VSS` points of an assumed TopMetal2 grid | REBUILD |
+| testbench | passes on RTL, under 40 s | 12 of 12 runs; passes on the synthesized and final netlists too (gatesim) | REBUILD |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches | REBUILD |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95%; the two survivors are listed below | REBUILD |
+| equivalence, crossings | clean | final netlist equal to the synthesized one and to the RTL; crossings pass | REBUILD |
+| routing, antennas | clean | no overflow, 0 router violations, 0 antenna violations | REBUILD |
+| DRC, LVS | clean | DRC 0 markers (862 rules), LVS clean (310,827 instances, 60,380 nets, 178 ports) | REBUILD |
+| scan | 8 chains, flushed on the final netlist | 8 chains, 4,678 flops flushed | REBUILD |
+| four-state | no control output unknown after reset | none, on the RTL and on the final netlist | REBUILD |
 
 The runs named in the table:
 
-- SYNTH: `make synth` on the RTL of the freeze (commit f69b8ad).
+- REBUILD: `make signoff` in a clean clone of commit 1415686, with an
+  empty HOME, on 8 threads (CPUs 7 to 14), from 05:45 to 08:38 on
+  2026-12-26 (`runs/clean_rebuilds.rst`). Its sign-off run ended in
+  SIGNOFF FAIL only because the pending rows for slack and electrical no
+  longer had anything under them; they are cleared in commit 33be9a6.
+  The sign-off was then run again on the same final layout in a clean
+  clone of commit 33be9a6 whose build folder was REBUILD's
+  (`signoff run signoff/proustite_cpe.toml -j 7 --record`, CPUs 0 to 6,
+  07:48 to 08:43): SIGNOFF PASS; it wrote `runs/signoff.csv`. The commits
+  after 1415686 change no input of the
+  build: documents and records, the pending list, `make -k` for the checks
+  in `make signoff`, and the floorplan check's chain trace (which `make
+  signoff` does not run).
 - FREEZE: the outline derived from the first route's area, `doc/plan.rst`
   (section RTL freeze and outline).
-- FINAL: run G, `make floorplan place cts route final` on 8 threads with the
-  scripts of commit ce39358 (reusing the synthesis of the same RTL), then
-  `make eco-stage` and `make signoff-run` with those of commit 0a37c05, and
-  `make checks-final` on the final layout (`runs/freeze_routes.rst`,
-  `runs/timing_eco.rst`). The timing ECO reroutes the block, so the final
-  layout's figures differ from the base variant's.
-- CI: `make ci` in a clean clone of commit 0a37c05 passed in 981 s; the
-  commits after it change documents, records and the pending list.
+- CI: `make ci` in a clean clone of commit 89977e3 passed in 1,209 s on 7
+  CPUs; the commits after it change documents, records and the pending
+  list.
+
+The pictures are made by `flow/final_images.tcl` from the final layout of
+REBUILD.
 
 ## Open items
 
-Every miss, with its figure, is in `signoff/pending`.
-
-- Setup misses by 0.441 ns at the slow corner on 7 endpoints of
-  accumulator lane 0's power path, which squares and sums the magnitudes
-  in about 7.5 ns of logic and crosses from S1 to S2 on long wires. The
-  timing ECO took the base variant from -1.266 ns to this figure. A
-  pipeline register at the lane's power output, before the riser, is the
-  fix in view; it is an RTL change after the freeze, with this report as
-  its reason.
-- Electrical: 7 SRAM input pins exceed the macros' 0.595 ns slew limit at
-  the slow corner (worst 0.694 ns), and 16 crossbar outputs exceed 300 fF
-  (worst 399.5 fF), all on wires that cross the rows.
-- The sign-off's clock-pin slew limit of 150 ps at the typical corner is
-  missed on 3 of 4,678 pins (296.6 ps).
-- The project's four-state check fails on the final netlist only:
-  `scan_out` is unknown in and after reset, since each chain ends on a flop
-  without reset. It passes on the RTL, where `scan_out` is tied low.
+- The ECO revision (moved sample pins, tighter I/O budgets) has not been
+  started.
+- Setup at the slow corner is met by 25 ps only, on accumulator lane 0's
+  power path, which squares and sums the magnitudes in about 7.5 ns of
+  logic and crosses from S1 to S2. The ECO balances the clock branches'
+  means, but the path still meets about 0.27 ns of skew from the late and
+  early reads of the tree that the two branches do not share
+  (`runs/clock_balance_eco.rst`). A pipeline register at the lane's power
+  output, an RTL change after the freeze, remains the fix in view.
+- The ECO reroutes the whole block, so loads can move by a large share
+  between its estimate and the sign-off (one net went from 236 to 387 fF
+  on run G's base). Its load rule leaves room of 30% for that.
+- The tree stage balances the branches on placement estimates, which read
+  the trunk to S2 about 0.6 ns slow; the ECO corrects this on the routed
+  parasitics, but the base variant's own clock stays unbalanced.
 - `scripts/clock_report.py` reports the registers at ports as a spread from
-  their own mean arrival (0.745 ns in shift mode at the slow corner) but
-  judges no limit on it. The sign-off judges that skew against 0.5 ns and
-  passes it.
+  their own mean arrival but judges no limit on it. The sign-off judges
+  that skew against its limit and passes it.
 - The TopMetal1 straps cover about a sixth of the block, and the kit's
   density rules were not checked on the block (`doc/integration.rst`).
-- `make signoff` has not yet been run end to end from a clean checkout.
 - Only P = 4 is built, and the cell count is above the estimate
   (`doc/plan.rst`, section Size).
 - Two mutants of the draw survive because they change no port output: the
@@ -106,8 +121,6 @@ Every miss, with its figure, is in `signoff/pending`.
   for a start that reaches `clk` during a run is not reachable from the
   ports, since the ring node refuses such a start itself; its two lines
   are the uncovered ones.
-- The ECO revision (moved sample pins, tighter I/O budgets) has not been
-  started.
 
 ## Documents
 
@@ -150,9 +163,8 @@ route final`), runs the timing ECO (`make eco-stage`, which first has the
 sign-off extract the routed base variant), runs the sign-off on the final
 layout with `--record`, and then the project's checks on the final layout
 with their bad-input tests. It fails if any step fails; the verdict is the
-sign-off's last line. Expect about three hours. `make signoff` has not yet
-been run as one command from a clean checkout: the final layout named in
-the table was built by its steps in turn, as listed under the runs above.
+sign-off's last line. It took about three hours on 8 threads in clean
+clones of commits a3124dd and 1415686 (`runs/clean_rebuilds.rst`).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make final`, `make eco-stage`, `make signoff-run`, `make checks-final`,
