@@ -83,9 +83,9 @@ The runs named in the table:
   signoff` does not run).
 - FREEZE: the outline derived from the first route's area, `doc/plan.rst`
   (section RTL freeze and outline).
-- CI: `make ci` in a clean clone of commit 89977e3 passed in 1,209 s on 7
-  CPUs; the commits after it change documents, records and the pending
-  list.
+- CI: `make ci` in a clean clone of commit 0d51342 passed in 954 s (and
+  of commit 89977e3 in 1,209 s on 7 CPUs); the commits after it change
+  documents only.
 
 The pictures are made by `flow/final_images.tcl` from the final layout of
 REBUILD.
@@ -151,8 +151,8 @@ It runs the function checks of the sign-off command (design, bench,
 coverage, mutants), the reference model's checks, the flow through global
 placement with its constraint and floorplan checks, the early sign-off run
 on the placed database, and the project's four-state and scan-flush checks
-with their bad-input tests. It took 981 s on this machine at commit
-0a37c05.
+with their bad-input tests. It took 954 s on this machine at commit
+0d51342.
 
 The full build and sign-off:
 
