@@ -76,3 +76,8 @@ min = 0
 figure = "bench_points_per_cycle"
 min = 2
 max = 4
+
+# outline fixed at RTL freeze: 3,130 x 2,408 um, 1.3 to 1 wide, for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7537040
