@@ -19,8 +19,8 @@ CHECKS_EXPECT = scripts/expect_failure.sh
 
 .PHONY: checks-early checks-final checks-tests checks-tests-early
 .PHONY: check-x-after-reset check-x-after-reset-netlist check-scan-flush check-utilization
-.PHONY: check-clock-report check-no-topmetal2
-.PHONY: test-x-after-reset test-scan-flush test-utilization test-clock-report test-no-topmetal2
+.PHONY: check-clock-report check-no-topmetal2 check-density
+.PHONY: test-x-after-reset test-scan-flush test-utilization test-clock-report test-no-topmetal2 test-density
 
 # Groups after global placement and on the final layout, and the bad-input tests
 checks-early: check-x-after-reset check-scan-flush check-utilization
@@ -28,7 +28,7 @@ checks-early: check-x-after-reset check-scan-flush check-utilization
 
 checks-final:
 	@status=0; for check in check-x-after-reset check-x-after-reset-netlist check-utilization \
-	    check-scan-flush check-clock-report check-no-topmetal2; do \
+	    check-scan-flush check-clock-report check-no-topmetal2 check-density; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECKS_PLACED_ODB=$(CHECKS_FINAL_ODB) || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "checks-final: FAIL"; exit 1; fi; echo "checks-final: PASS"
@@ -36,7 +36,7 @@ checks-final:
 checks-tests: checks-tests-early test-clock-report test-power-sources
 	@echo "checks-tests: PASS, every check rejected its bad input"
 
-checks-tests-early: test-x-after-reset test-scan-flush test-utilization test-no-topmetal2
+checks-tests-early: test-x-after-reset test-scan-flush test-utilization test-no-topmetal2 test-density
 	@echo "checks-tests-early: PASS, the checks that run before the clock tree rejected their bad inputs"
 
 # Four-state simulation after reset
@@ -64,6 +64,10 @@ check-clock-report:
 # TopMetal2 and keep-out in the GDS
 check-no-topmetal2:
 	$(CHECKS_RUN) $(CHECKS_PYTHON_EXE) scripts/no_topmetal2.py --gds $(CHECKS_FINAL_GDS)
+
+# Metal density in the kit's windows
+check-density:
+	$(CHECKS_RUN) $(CHECKS_PYTHON_EXE) scripts/density.py --gds $(CHECKS_FINAL_GDS) --threads $(CHECKS_THREADS)
 
 # Bad inputs, one for each check
 test-x-after-reset:
@@ -117,6 +121,16 @@ test-no-topmetal2:
 	$(CHECKS_EXPECT) test-no-topmetal2 $(CHECKS_BUILD)/no_topmetal2/bad.log \
 	  '[1-9][0-9]* shapes on 134/|inside the keep-out, for example' \
 	  $(CHECKS_RUN) $(CHECKS_PYTHON_EXE) scripts/no_topmetal2.py --gds $(CHECKS_BUILD)/no_topmetal2/bad.gds
+
+test-density:
+	mkdir -p $(CHECKS_BUILD)/density
+	$(CHECKS_RUN) $(CHECKS_PYTHON_EXE) tests/cases/density_gds.py --good $(CHECKS_BUILD)/density/good.gds \
+	  --dense $(CHECKS_BUILD)/density/dense.gds --bare $(CHECKS_BUILD)/density/bare.gds
+	$(CHECKS_RUN) $(CHECKS_PYTHON_EXE) scripts/density.py --gds $(CHECKS_BUILD)/density/good.gds --threads $(CHECKS_THREADS)
+	$(CHECKS_EXPECT) test-density $(CHECKS_BUILD)/density/dense.log 'Metal3 100\.00% in window .* over M3Fil\.k' \
+	  $(CHECKS_RUN) $(CHECKS_PYTHON_EXE) scripts/density.py --gds $(CHECKS_BUILD)/density/dense.gds --threads $(CHECKS_THREADS)
+	$(CHECKS_EXPECT) test-density $(CHECKS_BUILD)/density/bare.log 'no shape on Metal4' \
+	  $(CHECKS_RUN) $(CHECKS_PYTHON_EXE) scripts/density.py --gds $(CHECKS_BUILD)/density/bare.gds --threads $(CHECKS_THREADS)
 
 # Supply feed points of the sign-off's static drop, from the layout's straps
 POWER_SOURCES = signoff/proustite_cpe.power.toml
