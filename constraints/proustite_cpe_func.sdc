@@ -27,16 +27,45 @@ set_timing_derate -late 1.05 -net_delay
 
 source /opt/signoff/sdc.tcl
 
+# Pick the sample and spectrum budgets of the revision
+# CPE_REVISION, a Tcl or an environment variable, selects the ECO
+# revision's budgets. Without it the base revision's apply.
+if {[info exists ::CPE_REVISION]} {
+  set budget_revision $::CPE_REVISION
+} elseif {[info exists ::env(CPE_REVISION)]} {
+  set budget_revision $::env(CPE_REVISION)
+} else {
+  set budget_revision base
+}
+switch $budget_revision {
+  base {
+    set sample_input_delay 4.5
+    set spectrum_output_delay 4.0
+  }
+  eco {
+    set sample_input_delay 5.5
+    set spectrum_output_delay 5.0
+  }
+  default {
+    error "CPE_REVISION is $budget_revision, not base or eco"
+  }
+}
+
 # Sample input and spectrum ready
 set main_clock [at_mean_arrival clk]
-set main_inputs [get_ports {smp_valid smp_i[*] smp_q[*] spec_ready}]
-set_input_delay {*}$main_clock -max 4.5 $main_inputs
-set_input_delay {*}$main_clock -min 0.0 $main_inputs
+set sample_inputs [get_ports {smp_valid smp_i[*] smp_q[*]}]
+set_input_delay {*}$main_clock -max $sample_input_delay $sample_inputs
+set_input_delay {*}$main_clock -min 0.0 $sample_inputs
+set_input_delay {*}$main_clock -max 4.5 [get_ports spec_ready]
+set_input_delay {*}$main_clock -min 0.0 [get_ports spec_ready]
 
 # Estimate and spectrum outputs
-set main_outputs [get_ports {est_valid est_data[*] spec_valid spec_power[*] spec_bin[*]}]
-set_output_delay {*}$main_clock -max 4.0 $main_outputs
-set_output_delay {*}$main_clock -min 0.0 $main_outputs
+set estimate_outputs [get_ports {est_valid est_data[*]}]
+set spectrum_outputs [get_ports {spec_valid spec_power[*] spec_bin[*]}]
+set_output_delay {*}$main_clock -max 4.0 $estimate_outputs
+set_output_delay {*}$main_clock -min 0.0 $estimate_outputs
+set_output_delay {*}$main_clock -max $spectrum_output_delay $spectrum_outputs
+set_output_delay {*}$main_clock -min 0.0 $spectrum_outputs
 
 # Register ring
 set ring_clock [at_mean_arrival ring_clk]

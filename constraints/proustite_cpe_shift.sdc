@@ -42,13 +42,42 @@ set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_clock -max 5.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
 
+# Pick the sample and spectrum budgets of the revision
+# CPE_REVISION, a Tcl or an environment variable, selects the ECO
+# revision's budgets. Without it the base revision's apply.
+if {[info exists ::CPE_REVISION]} {
+  set budget_revision $::CPE_REVISION
+} elseif {[info exists ::env(CPE_REVISION)]} {
+  set budget_revision $::env(CPE_REVISION)
+} else {
+  set budget_revision base
+}
+switch $budget_revision {
+  base {
+    set sample_input_delay 4.5
+    set spectrum_output_delay 4.0
+  }
+  eco {
+    set sample_input_delay 5.5
+    set spectrum_output_delay 5.0
+  }
+  default {
+    error "CPE_REVISION is $budget_revision, not base or eco"
+  }
+}
+
 # Functional ports, at their functional budgets
-set main_inputs [get_ports {smp_valid smp_i[*] smp_q[*] spec_ready}]
-set main_outputs [get_ports {est_valid est_data[*] spec_valid spec_power[*] spec_bin[*]}]
-set_input_delay {*}$main_clock -max 4.5 $main_inputs
-set_input_delay {*}$main_clock -min 0.0 $main_inputs
-set_output_delay {*}$main_clock -max 4.0 $main_outputs
-set_output_delay {*}$main_clock -min 0.0 $main_outputs
+set sample_inputs [get_ports {smp_valid smp_i[*] smp_q[*]}]
+set estimate_outputs [get_ports {est_valid est_data[*]}]
+set spectrum_outputs [get_ports {spec_valid spec_power[*] spec_bin[*]}]
+set_input_delay {*}$main_clock -max $sample_input_delay $sample_inputs
+set_input_delay {*}$main_clock -min 0.0 $sample_inputs
+set_input_delay {*}$main_clock -max 4.5 [get_ports spec_ready]
+set_input_delay {*}$main_clock -min 0.0 [get_ports spec_ready]
+set_output_delay {*}$main_clock -max 4.0 $estimate_outputs
+set_output_delay {*}$main_clock -min 0.0 $estimate_outputs
+set_output_delay {*}$main_clock -max $spectrum_output_delay $spectrum_outputs
+set_output_delay {*}$main_clock -min 0.0 $spectrum_outputs
 set ring_inputs [get_ports {ring_in_data[*] ring_in_strobe}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_strobe}]
 set_input_delay {*}$ring_clock -max 20.0 $ring_inputs

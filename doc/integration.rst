@@ -6,6 +6,17 @@ satellite monitoring demodulator. This page tells you what the chip must
 provide at its boundary: pins, clocks, resets, budgets, supply and test.
 The functional interface is in ``doc/interface.rst``.
 
+Revisions
+---------
+
+The block ships in two revisions with the same function, clock tree and
+SRAMs. Take the base revision, ``proustite_cpe``, where the channelizer lies
+west of the block, and the ECO revision, ``proustite_cpe_eco``, where the
+chip's floorplan revision puts the channelizer north of it. The ECO
+revision has the sample pins on the north edge and gives the chip more of
+the sample and spectrum paths. It is the base revision's layout with
+buffers and resized cells on those paths.
+
 Outline and pins
 ----------------
 
@@ -37,9 +48,14 @@ group, in order                          edge    first pin (um)         pitch
 ======================================== ======= ====================== =======
 
 A 10 um gap separates the south groups. ``flow/pins.tcl`` is the exact
-placement. The north edge between the end of SRAM row 4 (x 2,414 um) and the
-keep-out stays free of macros, so that the ECO revision can move the sample
-pins there in the same order.
+placement.
+
+In the ECO revision the sample group is on the north edge instead, between
+the end of SRAM row 4 (x 2,414 um) and the keep-out, which the floorplan
+keeps free of macros. Its pins are on Metal2 at a 10.08 um pitch from
+x 2,455.20 um, west to east in the order of the table
+(``flow/eco_pins.tcl`` places them). Every other pin is where the base
+revision has it.
 
 Clocks and resets
 -----------------
@@ -68,17 +84,21 @@ counted against the mean clock arrival at the block's registers. Minimum
 delays are 0 ns. Drive every input with the equivalent of ``sg13g2_buf_4``
 and load every output with at most 20 fF.
 
-=================================================== ========= ==============
-ports                                               clock     budget
-=================================================== ========= ==============
-``smp_valid``, ``smp_i``, ``smp_q``                 clk       input 4.5 ns
-``spec_ready``                                      clk       input 4.5 ns
-``est_valid``, ``est_data``                         clk       output 4.0 ns
-``spec_valid``, ``spec_power``, ``spec_bin``        clk       output 4.0 ns
-``ring_in_data``, ``ring_in_strobe``                ring_clk  input 20 ns
-``ring_out_data``, ``ring_out_strobe``              ring_clk  output 20 ns
-``scan_in``, ``scan_out``                           chain's   5 ns (shift)
-=================================================== ========= ==============
+=================================================== ========= ============== ==============
+ports                                               clock     base           ECO revision
+=================================================== ========= ============== ==============
+``smp_valid``, ``smp_i``, ``smp_q``                 clk       input 4.5 ns   input 5.5 ns
+``spec_ready``                                      clk       input 4.5 ns   input 4.5 ns
+``est_valid``, ``est_data``                         clk       output 4.0 ns  output 4.0 ns
+``spec_valid``, ``spec_power``, ``spec_bin``        clk       output 4.0 ns  output 5.0 ns
+``ring_in_data``, ``ring_in_strobe``                ring_clk  input 20 ns    input 20 ns
+``ring_out_data``, ``ring_out_strobe``              ring_clk  output 20 ns   output 20 ns
+``scan_in``, ``scan_out``                           chain's   5 ns (shift)   5 ns (shift)
+=================================================== ========= ============== ==============
+
+The functional budgets hold in scan shift too. The ECO revision gives the
+chip 1 ns more on the sample inputs and the spectrum outputs, so its block
+has 1 ns less on those paths.
 
 Every input goes straight into a register and every output comes from a
 register, except ``spec_ready`` (the stream's hold enable) and the ring's
@@ -113,6 +133,39 @@ extracted parasitics) the block draws 46.3 mW, of which the SRAMs take
 rules for TopMetal1 were not checked on the block, whose straps cover
 about a sixth of the area. Chip-level fill must bring it to the kit's
 minimum.
+
+Metal density
+-------------
+
+The block adds no metal fill of its own. The flow places filler cells
+only, which carry nothing but their Metal1 supply rails, and its metal fill
+step is off. Every metal layer of the block is under the kit's minimum
+density and none is over a maximum, so your chip's fill must add the
+metal below. The figures are from ``make check-density`` on the final
+layout of the clean rebuild of commit 1415686 (run record Metal density of
+the final layout). They are percent of the block's area, 3,130 x 2,408 um,
+and of its 42 windows of 800 x 800 um at a 400 um step.
+
+========== ======= ============================= ==================================
+layer      block   to add for the global minimum to add in the sparsest window
+========== ======= ============================= ==================================
+Metal1     23.99   11.01 (829,689 um2), M1.j     14.75, 18 windows under M1Fil.h
+Metal2     18.05   16.95 (1,277,460 um2), M2.j   21.87, 37 windows under M2Fil.h
+Metal3     20.77   14.23 (1,072,468 um2), M3.j   21.42, 29 windows under M3Fil.h
+Metal4     20.29   14.71 (1,109,056 um2), M4.j   22.04, 33 windows under M4Fil.h
+Metal5     11.07   23.93 (1,803,586 um2), M5.j   18.01, all 42 under M5Fil.h
+TopMetal1  16.87   8.13 (612,934 um2), TM1.c     no window rule
+TopMetal2  0       all of TM2.c (25)             no window rule
+========== ======= ============================= ==================================
+
+The global minimums are 35% for Metal1 to Metal5 and 25% for TopMetal1
+and TopMetal2, and the window minimum is 25%. Place the fill over the
+block's area, between its wires, and not only around it, since no Metal5
+window inside the block reaches 25% (the densest holds 17.17%). The
+north-east window, which holds the keep-out, is the sparsest on every
+layer. The densest window of the block holds 37.90% (Metal4), well under
+the 75% maximum. Run the kit's density rules on the chip after its fill,
+since the chip's windows do not line up with the block's.
 
 Test
 ----

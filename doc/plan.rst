@@ -471,6 +471,44 @@ The macro rows, the risers, the pocket and the pins keep the coordinates of
 the first floorplan. The added width and height lie east of the rows and
 north of row 4.
 
+ECO revision
+~~~~~~~~~~~~
+
+The chip's floorplan revision puts the channelizer north of the block. The
+ECO revision ``proustite_cpe_eco`` serves it, and is built as an ECO on the
+base revision's final layout. The base revision stays as it is, and both
+ship.
+
+The sample pins move to the north edge, into the strip that the floorplan
+keeps free of macros between the east end of row 4 (x 2,414.26 um) and the
+keep-out (from x 2,738.75 um). They keep the order met when you walk the
+boundary clockwise, so the west edge's order from south to north becomes
+the north edge's order from west to east. No other pin moves.
+
+============================== ============================================
+item                           value
+============================== ============================================
+pins, west to east             ``smp_valid``, ``smp_i[0:11]``, ``smp_q[0:11]``
+layer                          Metal2, on its tracks
+pitch                          10.08 um (21 tracks)
+position                       centred in the strip, at least 20 um from
+                               each end
+============================== ============================================
+
+On the final layout of the clean rebuild of commit 1415686, the script that
+moves them (``flow/eco_pins.tcl``) puts the pins from x 2,455.20 to
+2,697.12 um, about 41 um clear of row 4 and of the keep-out.
+
+The pin registers do not move. Each sample net runs south down the strip,
+east of row 4, to spine S2 and then west along S2 to its register, most of
+them at the west end of S2, about 3 mm in all. The ECO drives these nets
+with buffers and meets the tighter budgets by buffering and resizing only.
+The clock tree, the SRAMs and every flop stay: no flop is added or removed,
+and no tree cell is added, removed, resized or moved. At most 3% of the
+base revision's instances, fill and tap cells aside, may be resized,
+moved, added or removed. The budgets of both revisions are in the
+integration notes, section Port budgets.
+
 Units
 -----
 

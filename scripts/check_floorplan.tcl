@@ -34,6 +34,22 @@ foreach key {DIE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   }
 }
 
+# Pick the revision. The ECO revision has its sample pins on the north
+# edge and every other pin where the base revision's BASE_ODB has it.
+set revision base
+if {[info exists ::env(CPE_REVISION)]} {
+  set revision $::env(CPE_REVISION)
+}
+if {$revision ni {base eco}} {
+  puts "FAIL: CPE_REVISION is $revision, not base or eco"
+  exit 1
+}
+if {$revision eq "eco" && ![info exists ::env(BASE_ODB)]} {
+  puts "FAIL: the ECO revision's check needs the base revision's database in BASE_ODB"
+  exit 1
+}
+puts "Checking the $revision revision"
+
 set odb_file $::env(PLACED_ODB)
 puts "Reading $odb_file"
 read_db $odb_file
@@ -306,6 +322,9 @@ set sides {
   est_* east spec_* east
   clk south rst_n south ring_* south scan_* south
 }
+if {$revision eq "eco"} {
+  dict set sides smp_* north
+}
 set misplaced {}
 set layers_wrong {}
 foreach bterm [$block getBTerms] {
@@ -340,6 +359,9 @@ foreach bterm [$block getBTerms] {
     south {
       set ok [expr {[$box yMin] == [$die yMin] && $x > $pocket_west && $x < $pocket_east}]
     }
+    north {
+      set ok [expr {[$box yMax] == [$die yMax] && $x > [um $row4_east] && $x < $keepout_x}]
+    }
   }
   if {!$ok} {
     lappend misplaced "$name at ([format %.1f $x], [format %.1f $y])"
@@ -347,21 +369,90 @@ foreach bterm [$block getBTerms] {
 }
 check {[llength $misplaced] == 0} "every pin on its side (misplaced: [lrange $misplaced 0 5])"
 check {[llength $layers_wrong] == 0} "every pin on Metal2 or Metal3 [lrange $layers_wrong 0 5]"
-set previous -1
-set in_order 1
+set sample_order {}
 foreach group {smp_valid smp_i smp_q} {
   set bits [lsort -dictionary [lmap bterm [pins_of "$group*"] {$bterm getName}]]
   foreach name [lsort -command {apply {{a b} {
       regexp {(\d+)\]$} $a -> i; regexp {(\d+)\]$} $b -> j
       if {![info exists i]} {set i 0}; if {![info exists j]} {set j 0}; expr {$i - $j}}}} $bits] {
-    set y [[pin_box [$block findBTerm $name]] yMin]
-    if {$y <= $previous} {
-      set in_order 0
-    }
-    set previous $y
+    lappend sample_order $name
   }
 }
-check $in_order "sample pins rise in bit order: smp_valid, smp_i, smp_q"
+set previous -1
+set in_order 1
+foreach name $sample_order {
+  set box [pin_box [$block findBTerm $name]]
+  set position [expr {$revision eq "eco" ? [$box xMin] : [$box yMin]}]
+  if {$position <= $previous} {
+    set in_order 0
+  }
+  set previous $position
+}
+if {$revision eq "eco"} {
+  check $in_order "sample pins run west to east in bit order: smp_valid, smp_i, smp_q"
+} else {
+  check $in_order "sample pins rise in bit order: smp_valid, smp_i, smp_q"
+}
+
+# Check the ECO revision's sample pins against the tracks, and every other
+# pin against the base revision
+if {$revision eq "eco"} {
+  set metal2 [$tech findLayer Metal2]
+  set tracks [[$block findTrackGrid $metal2] getGridX]
+  set off_track {}
+  set crowded {}
+  set previous ""
+  foreach name $sample_order {
+    set bterm [$block findBTerm $name]
+    set boxes [[lindex [$bterm getBPins] 0] getBoxes]
+    set layer [[[lindex $boxes 0] getTechLayer] getName]
+    set box [pin_box $bterm]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$layer ne "Metal2" || [llength [$bterm getBPins]] != 1 || [lsearch -sorted -integer $tracks $centre] < 0} {
+      lappend off_track "$name on $layer at x [format %.3f [um $centre]]"
+    }
+    if {$previous ne "" && abs($centre - $previous) < [$metal2 getPitch]} {
+      lappend crowded $name
+    }
+    set previous $centre
+  }
+  check {[llength $off_track] == 0} "sample pins on Metal2 tracks [lrange $off_track 0 3]"
+  check {[llength $crowded] == 0} "sample pins at least one Metal2 pitch apart [lrange $crowded 0 3]"
+
+  puts "Reading the base revision's $::env(BASE_ODB)"
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(BASE_ODB)
+  set base_block [[$base_db getChip] getBlock]
+  set names {}
+  foreach revision_block [list $base_block $block] {
+    foreach bterm [$revision_block getBTerms] {
+      dict set names [$bterm getName] 1
+    }
+  }
+  set moved {}
+  foreach name [dict keys $names] {
+    if {$name in $sample_order} {
+      continue
+    }
+    set shapes {}
+    foreach revision_block [list $base_block $block] {
+      set bterm [$revision_block findBTerm $name]
+      set found {}
+      if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+      lappend shapes [lsort $found]
+    }
+    if {[lindex $shapes 0] ne [lindex $shapes 1]} {
+      lappend moved $name
+    }
+  }
+  check {[llength $moved] == 0} "every other pin where the base revision has it (moved: [lrange $moved 0 5])"
+}
 
 # Trace the scan chains from scan_in through SCD and Q, past buffers and
 # past the AND gate at a chain's end whose other input is on scan_en
@@ -383,7 +474,7 @@ proc net_loads {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf* [[$inst getMaster] getName]] || [enable_gate $iterm]} {
+      if {[regexp $::chain_buffers [[$inst getMaster] getName]] || [enable_gate $iterm]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend loads {*}[net_loads [$output getNet]]
@@ -443,6 +534,13 @@ foreach inst [$block getInsts] {
   }
 }
 check {[llength $plain] == 0} "every flop has a scan twin ([llength $plain] plain flops)"
+
+# Follow delay cells too on the ECO revision's routed layout, where hold
+# repair put them on the chains
+set chain_buffers {^sg13g2_buf}
+if {$revision eq "eco"} {
+  set chain_buffers {^sg13g2_(buf|dlygate)}
+}
 set enable_loads {}
 set enable_bterm [$block findBTerm scan_en]
 if {[$enable_bterm getNet] ne "NULL"} {
