@@ -25,6 +25,7 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early
 include scripts/checks.mk
 include flow/eco_revision.mk
+include flow/views.mk
 
 # Full build from RTL to GDS, the sign-off run and the project's own checks
 # on the final layout. Every part runs, and the target fails if any did.

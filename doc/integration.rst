@@ -178,3 +178,129 @@ in use. Each chain ends on an AND gate with ``scan_en``, so ``scan_out``
 stays low in use and shows the chain only while ``scan_en`` is high; the
 first shift cycle after a capture shows the last flop's captured value as
 usual. The SRAMs' BIST ports are tied off inside the block.
+
+Hand-off views
+--------------
+
+You integrate the block from the views that ``make views`` writes into
+``build/views/REVISION/``, one folder for each revision (``proustite_cpe``
+and ``proustite_cpe_eco``). Every view of a folder comes from the same
+revision: its final layout, sign-off's extraction of that layout and its
+mode SDCs. The defaults are the base revision's. For the ECO revision, give
+its layout, the ``parasitics`` folder of its sign-off run and the SDC
+variable that its sign-off sets::
+
+  make views VIEWS_REVISION=proustite_cpe_eco \
+    VIEWS_RESULTS=build/orfs/results/ihp-sg13g2/proustite_cpe/eco \
+    VIEWS_PARASITICS=OUT/parasitics VIEWS_SDC_VARS=CPE_REVISION=eco
+
+======================================= =============================================
+file                                    content
+======================================= =============================================
+``REVISION.gds``                        the final layout (the flow's ``6_final.gds``)
+``REVISION.lef``                        the abstract (below)
+``REVISION_slow_1p08V_125C.lib``,       timing models, one for each corner (below)
+``REVISION_typ_1p20V_25C.lib``,
+``REVISION_fast_1p32V_m40C.lib``
+``REVISION.v``                          the final netlist without supply pins
+``REVISION.pg.v``                       the final netlist with ``VDD`` and ``VSS``
+                                        on every cell
+``REVISION_slow_1p08V_125C.spef``,      sign-off's extraction at each corner
+``REVISION_typ_1p20V_25C.spef``,
+``REVISION_fast_1p32V_m40C.spef``
+``REVISION_func.sdc``,                  the mode SDCs as signed off
+``REVISION_shift.sdc``
+``REVISION_pins.csv``                   the pin order, equal to ``doc/pins/REVISION.csv``
+======================================= =============================================
+
+Both netlists are written from the final database without fill and
+antenna cells. The one without supply pins must equal the flow's
+``6_final.v``, or ``make views`` stops. An SDC copy starts with the
+revision's SDC variables (``set ::CPE_REVISION eco`` for the ECO revision),
+so that it gives that revision's budgets when it is read alone. The SDCs
+source sign-off's clock-arrival helper, ``/opt/signoff/sdc.tcl``. The folder
+also holds ``REVISION.odb``, a copy of the final database for
+``make io-paths``, and ``work/`` with the logs and the models' SDCs. Neither
+is a hand-off view.
+
+Abstract
+~~~~~~~~
+
+The abstract has each signal pin where ``doc/pins/REVISION.csv`` lists it
+(Metal3 on the west and east edges, Metal2 on the south and north edges),
+and ``VDD`` and ``VSS`` as the TopMetal1 straps of the section Supply.
+Metal1 to TopMetal1 are obstructed over the whole outline except the
+north-east keep-out, which stays free on every layer for the chip's
+monitor. TopMetal2 is not obstructed, so that the chip's grid can cross the
+block and join the straps. OpenROAD's ``write_abstract_lef
+-bloat_occupied_layers`` writes it. The layout's own obstructions over the
+keep-out would make TopMetal2 an occupied layer and close the keep-out, so
+the script leaves them out of its session and cuts the keep-out from each
+layer's obstruction afterwards.
+With every shape as an obstruction of its own (``-bloat_factor 0``) the
+abstract took 106 MB.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by OpenROAD's ``write_timing_model`` in a session of
+its own, with only that corner's Liberty files loaded, so that no corner
+takes another's delays.
+
+================================== ================= ================= =======================
+model                              cells             SRAMs             extraction
+================================== ================= ================= =======================
+``REVISION_slow_1p08V_125C.lib``   slow_1p08V_125C   slow_1p08V_125C   slow_1p08V_125C, max RC
+``REVISION_typ_1p20V_25C.lib``     typ_1p20V_25C     typ_1p20V_25C     typ_1p20V_25C
+``REVISION_fast_1p32V_m40C.lib``   fast_1p32V_m40C   fast_1p32V_m55C   fast_1p32V_m40C, min RC
+================================== ================= ================= =======================
+
+All three are written from the functional mode's SDC (``REVISION_func.sdc``)
+without its ``set_driving_cell`` line, as ``work/REVISION_model.sdc``.
+``write_timing_model`` adds a port's driving cell into every arc from that
+port, the clock's included, where the chip's own driver would count a
+second time. On the clean rebuild of commit 1415686, the slow model with
+the driving cell kept gave ``est_valid`` a clock-to-output of 2.509 ns at
+1 fF, against 2.414 ns without it. The session stops if the SDC still sets a
+driving cell on any port.
+
+The models are written from the final layout with sign-off's parasitics,
+not with the flow's own extraction, so that their delays are the ones that
+sign-off judged. They hold for that layout alone: write them again after
+any ECO or new extraction. Clock insertion is in the models as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
+``ring_clk``, and the arcs include the SDC's 5% derates.
+
+============== ============================ ============================
+corner         ``clk`` insertion, min/max   ``ring_clk`` insertion,
+                                            min/max
+============== ============================ ============================
+slow           1.527 / 2.117 ns             0.752 / 0.984 ns
+typical        1.007 / 1.386 ns             0.505 / 0.665 ns
+fast           0.673 / 0.995 ns             0.365 / 0.482 ns
+============== ============================ ============================
+
+These are the rising edges in the models of the clean rebuild of commit
+1415686. The models describe functional mode only. ``scan_en`` and
+``scan_mode`` are held low there, so the models have no arc on them or on
+``scan_out``. Time scan shift at the chip from ``REVISION_shift.sdc`` with
+the netlist and the SPEF. ``VDD`` and ``VSS`` appear in the models as
+inputs without arcs.
+
+Checks
+~~~~~~
+
+``make views`` ends with a check in a fresh OpenROAD session, and fails if
+any part of it fails:
+
+* Every view is there and not empty.
+* The abstract reads after the kit's technology LEF and holds one macro,
+  with ``VDD`` and ``VSS`` on TopMetal1 alone and TopMetal2 free.
+* Each model reads, with the abstract's pins.
+* The mean clock-to-output delay falls from slow to typical to fast.
+* The netlists have and lack supply pins as named, and each SPEF is of
+  the block.
+
+On the clean rebuild of commit 1415686, ``make views`` took 2 min on one
+CPU, about 30 s of it for each model. ``make views-tests`` plants a faulty
+view, netlist, pin and SDC for each check and expects each to fail.

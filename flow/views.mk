@@ -1,0 +1,150 @@
+# Hand-off views
+
+# One revision: its final layout, sign-off's extraction of that layout and
+# its mode SDCs with the variables that its sign-off sets for them. The ECO
+# revision gives its own, for example VIEWS_REVISION=proustite_cpe_eco
+# VIEWS_RESULTS=... VIEWS_PARASITICS=... VIEWS_SDC_VARS=CPE_REVISION=eco
+VIEWS_REVISION ?= proustite_cpe
+VIEWS_RESULTS ?= build/orfs/results/ihp-sg13g2/proustite_cpe/repair
+VIEWS_PARASITICS ?= build/signoff/proustite_cpe/parasitics
+VIEWS_SDC_STEM ?= constraints/proustite_cpe
+VIEWS_SDC_VARS ?=
+VIEWS_MODES ?= func shift
+VIEWS_MODEL_MODE ?= func
+VIEWS_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_OUT ?= build/views
+VIEWS_CPUS ?= 0-5
+
+VIEWS_DIR = $(VIEWS_OUT)/$(VIEWS_REVISION)
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_STEM = $(VIEWS_DIR)/$(VIEWS_REVISION)
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_OPENROAD = env TMPDIR=/tmp taskset -c $(VIEWS_CPUS) openroad -exit -no_init -threads 1
+
+VIEWS_COPIES = $(VIEWS_STEM).gds $(VIEWS_STEM).odb \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_STEM)_$(mode).sdc)
+VIEWS_FILES = $(VIEWS_COPIES) $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM).pg.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib) $(VIEWS_STEM)_pins.csv
+
+.PHONY: views views-copies views-check pin-order io-paths views-tests
+
+views: $(VIEWS_FILES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check
+
+views-copies: $(VIEWS_COPIES)
+
+views-check:
+	set -o pipefail; VIEWS_DIR=$(VIEWS_DIR) VIEWS_REVISION=$(VIEWS_REVISION) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	  VIEWS_MODES="$(VIEWS_MODES)" $(VIEWS_OPENROAD) flow/views_check.tcl | tee $(VIEWS_WORK)/views_check.log
+
+# Copy the layout, the database for the I/O paths, the extraction and the SDCs
+$(VIEWS_STEM).gds: $(VIEWS_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_STEM).odb: $(VIEWS_ODB)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_STEM)_%.spef: $(VIEWS_PARASITICS)/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# Set the revision's SDC variables at the head of each copy, so that the
+# copy alone gives the revision's budgets
+$(VIEWS_STEM)_%.sdc: $(VIEWS_SDC_STEM)_%.sdc
+	mkdir -p $(@D)
+	{ for var in $(VIEWS_SDC_VARS); do \
+	    echo "set ::$${var%%=*} $${var#*=}"; echo "set ::env($${var%%=*}) $${var#*=}"; \
+	  done; cat $<; } > $@
+
+# Write the abstract and both netlists, and check the netlist against the flow's
+$(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM).pg.v &: $(VIEWS_ODB) flow/views_abstract.tcl
+	mkdir -p $(VIEWS_WORK)
+	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS_STEM).lef VIEWS_NETLIST=$(VIEWS_STEM).v \
+	  VIEWS_PG_NETLIST=$(VIEWS_STEM).pg.v $(VIEWS_OPENROAD) flow/views_abstract.tcl | tee $(VIEWS_WORK)/abstract.log
+	@if ! cmp -s $(VIEWS_STEM).v $(VIEWS_RESULTS)/6_final.v; then \
+	  echo "views: FAIL, $(VIEWS_RESULTS)/6_final.v is not the netlist of $(VIEWS_ODB)"; \
+	  rm -f $(VIEWS_STEM).v; exit 1; \
+	fi
+
+# Drop the driving cells from the model's SDC. write_timing_model adds
+# a port's driving cell into every arc from that port, the clock's too,
+# where the chip's own driver then counts a second time.
+$(VIEWS_WORK)/$(VIEWS_REVISION)_model.sdc: $(VIEWS_STEM)_$(VIEWS_MODEL_MODE).sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+
+# Write each corner's model in a session with that corner alone
+$(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_WORK)/$(VIEWS_REVISION)_model.sdc $(VIEWS_ODB) flow/views_liberty.tcl
+	set -o pipefail; VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$< \
+	  VIEWS_SDC=$(VIEWS_WORK)/$(VIEWS_REVISION)_model.sdc VIEWS_LIBERTY=$@ VIEWS_WORK=$(VIEWS_WORK) \
+	  $(VIEWS_OPENROAD) flow/views_liberty.tcl | tee $(VIEWS_WORK)/liberty_$*.log
+
+# Pin order, in the views and as the committed copy
+PIN_ORDER_CSV ?= doc/pins/$(VIEWS_REVISION).csv
+
+$(VIEWS_STEM)_pins.csv: $(VIEWS_ODB) scripts/pin_order.tcl
+	mkdir -p $(@D)
+	PINS_ODB=$(VIEWS_ODB) PINS_CSV=$@ PINS_REVISION=$(VIEWS_REVISION) $(VIEWS_OPENROAD) scripts/pin_order.tcl
+
+pin-order:
+	mkdir -p $(dir $(PIN_ORDER_CSV))
+	PINS_ODB=$(VIEWS_ODB) PINS_CSV=$(PIN_ORDER_CSV) PINS_REVISION=$(VIEWS_REVISION) \
+	  $(VIEWS_OPENROAD) scripts/pin_order.tcl
+
+# Worst I/O paths of each revision, side by side in one table. Each
+# REVISION=FOLDER names a views folder, which make views-copies fills, and
+# IO_PATHS_SOURCE names the run that made the layouts in the header.
+IO_PATHS_REVISIONS ?= $(VIEWS_REVISION)=$(VIEWS_DIR)
+IO_PATHS_SOURCE ?=
+IO_PATHS_OUT ?= runs/io_paths.rst
+IO_PATHS_WORK ?= $(VIEWS_OUT)/io_paths
+
+io-paths: $(if $(filter $(VIEWS_REVISION)=$(VIEWS_DIR),$(IO_PATHS_REVISIONS)),$(VIEWS_COPIES))
+	taskset -c $(VIEWS_CPUS) python3 scripts/io_paths.py $(IO_PATHS_REVISIONS) --out $(IO_PATHS_OUT) \
+	  --work $(IO_PATHS_WORK) --source "$(IO_PATHS_SOURCE)"
+
+# Bad inputs, one for each check
+VIEWS_TESTS = $(VIEWS_OUT)/tests
+VIEWS_EXPECT = scripts/expect_failure.sh
+
+views-tests: $(VIEWS_FILES)
+	rm -rf $(VIEWS_TESTS)/views
+	bash tests/cases/views_faults.sh $(VIEWS_DIR) $(VIEWS_TESTS)/views $(VIEWS_REVISION)
+	VIEWS_DIR=$(VIEWS_TESTS)/views VIEWS_REVISION=$(VIEWS_REVISION) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	  VIEWS_MODES="$(VIEWS_MODES)" $(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/views_check.log \
+	  'fast_1p32V_m40C clock-to-output .* is not faster' $(VIEWS_OPENROAD) flow/views_check.tcl
+	grep -E 'typ_1p20V_25C.lib does not read|$(VIEWS_REVISION).gds is empty' $(VIEWS_TESTS)/views_check.log
+	test $$(grep -c -E 'typ_1p20V_25C.lib does not read|$(VIEWS_REVISION).gds is empty' $(VIEWS_TESTS)/views_check.log) -eq 2
+	mkdir -p $(VIEWS_TESTS)/pins
+	CHECK_ODB=$(VIEWS_ODB) BAD_ODB=$(VIEWS_TESTS)/pins/off_edge.odb $(VIEWS_OPENROAD) tests/cases/pin_order_off_edge.tcl
+	PINS_ODB=$(VIEWS_TESTS)/pins/off_edge.odb PINS_CSV=$(VIEWS_TESTS)/pins/off_edge.csv PINS_REVISION=$(VIEWS_REVISION) \
+	  $(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/pins/off_edge.log 'Pin smp_valid touches no edge' \
+	  $(VIEWS_OPENROAD) scripts/pin_order.tcl
+	rm -rf $(VIEWS_TESTS)/unconstrained
+	mkdir -p $(VIEWS_TESTS)/unconstrained
+	ln -s $(abspath $(VIEWS_STEM).odb) $(VIEWS_TESTS)/unconstrained/$(VIEWS_REVISION).odb
+	ln -s $(abspath $(VIEWS_STEM)_slow_1p08V_125C.spef) $(VIEWS_TESTS)/unconstrained/$(VIEWS_REVISION)_slow_1p08V_125C.spef
+	sed -f tests/cases/io_paths_unconstrained.sed $(VIEWS_STEM)_func.sdc > $(VIEWS_TESTS)/unconstrained/$(VIEWS_REVISION)_func.sdc
+	! cmp -s $(VIEWS_STEM)_func.sdc $(VIEWS_TESTS)/unconstrained/$(VIEWS_REVISION)_func.sdc
+	$(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/unconstrained/io_paths.log 'Group spectrum: no constrained setup path' \
+	  taskset -c $(VIEWS_CPUS) python3 scripts/io_paths.py $(VIEWS_REVISION)=$(VIEWS_TESTS)/unconstrained \
+	  --out $(VIEWS_TESTS)/unconstrained/io_paths.rst --work $(VIEWS_TESTS)/unconstrained/work \
+	  --modes func --corners slow_1p08V_125C
+	test ! -e $(VIEWS_TESTS)/unconstrained/io_paths.rst
+	rm -rf $(VIEWS_TESTS)/stale
+	mkdir -p $(VIEWS_TESTS)/stale/results
+	ln -s $(abspath $(VIEWS_ODB)) $(VIEWS_TESTS)/stale/results/6_final.odb
+	sed '/^module /,/;/s/^ *rst_n,$$//' $(VIEWS_RESULTS)/6_final.v > $(VIEWS_TESTS)/stale/results/6_final.v
+	! cmp -s $(VIEWS_RESULTS)/6_final.v $(VIEWS_TESTS)/stale/results/6_final.v
+	$(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/stale/views.log 'is not the netlist of' \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(VIEWS_TESTS)/stale/views/$(VIEWS_REVISION)/$(VIEWS_REVISION).lef \
+	  VIEWS_OUT=$(VIEWS_TESTS)/stale/views VIEWS_RESULTS=$(VIEWS_TESTS)/stale/results
+	$(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/driver/liberty.log 'FLW-0962.*still sets a driving cell' \
+	  env VIEWS_CORNER=fast_1p32V_m40C VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_STEM)_fast_1p32V_m40C.spef \
+	  VIEWS_SDC=$(VIEWS_STEM)_$(VIEWS_MODEL_MODE).sdc VIEWS_LIBERTY=$(VIEWS_TESTS)/driver/driver.lib \
+	  VIEWS_WORK=$(VIEWS_TESTS)/driver $(VIEWS_OPENROAD) flow/views_liberty.tcl
+	test ! -e $(VIEWS_TESTS)/driver/driver.lib
+	@echo "views-tests: PASS, the views, their check, the pin order and the I/O paths rejected their bad inputs"

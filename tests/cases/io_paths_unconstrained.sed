@@ -1,0 +1,2 @@
+# Outputs of the main clock left without an output delay
+/^set_output_delay {\*}\$main_clock /d
