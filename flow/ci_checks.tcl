@@ -11,17 +11,7 @@ proc check {condition message} {
 }
 
 # Read the views at both corners
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set srams {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
-  RM_IHPSG13_1P_512x32_c2_bm_bist}
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach sram $srams {
-  read_liberty -corner slow $sram_lib/${sram}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_lib/${sram}_fast_1p32V_m55C.lib
-}
+source flow/read_views.tcl
 set odb_file $::env(FLOW_RESULTS)/$::env(PLACED_ODB)
 puts "Reading $odb_file"
 read_db $odb_file
@@ -99,7 +89,7 @@ proc check_structure {} {
 
 # Check that the mode's constraints match and leave nothing untimed
 proc check_timing_mode {mode} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source flow/layer_rc.tcl
   set sdc constraints/proustite_cpe_$mode.sdc
   if {[info exists ::env(CHECK_SDC)]} {
     set sdc $::env(CHECK_SDC)

@@ -3,23 +3,25 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Time clock wires on Metal4 and Metal5, where global routing puts them.
-# The platform's clock wire is the lower layers' average, which is four
-# times as resistive.
-set_wire_rc -clock -layers {Metal4 Metal5}
-
 # Tap points in um. The root sits at the clk pin in the south pocket and
-# drives the trunk between T1 and T2 to the centre of S1. Two branches run
-# along S1 to the feet of the risers and up them to S2.
+# drives a trunk up S1 to the foot of the east riser and up the riser to
+# the split point at the gap between rows 2 and 3. S1 and S2 share the
+# tree to there, and equal branches run from it down to the centre of S1
+# and up to the east of S2. The west of S2, with only the capture banks'
+# gate, is reached along the gap and up the west riser.
 set pocket {1520 12}
-set s1_centre {1520 585}
-set west_foot {497 585}
-set east_foot {1759 585}
-set s2_west {497 1735}
-set s2_east {1759 1735}
+set riser_foot {1759 600}
+set split {1700 1160}
+set s1_tap {1520 585}
+set s2_east_tap {1880 1735}
+set west_gap {560 1160}
+set s2_west_tap {497 1735}
 
 # Split S1 from S2 halfway between rows 2 and 3, and the west of S2 from
-# the east halfway between the risers
+# the east halfway between the risers. Gates are also cloned for the west
+# and east halves of S1, split at its tap: the crossbar's gate, with 457
+# registers across the whole of S1, had nine levels and a subtree 0.4 ns
+# slower than any other, which set the balance target for every branch.
 set spine_split 1160
 set riser_split 1128
 
@@ -30,7 +32,7 @@ set riser_split 1128
 # clones share the gate's clock, enable and test inputs.
 proc clock_region {x y} {
   if {$y < $::cts_spine_split} {
-    return s1
+    return [expr {$x < $::cts_s1_split ? "s1_west" : "s1_east"}]
   } elseif {$x < $::cts_riser_split} {
     return s2_west
   }
@@ -38,6 +40,7 @@ proc clock_region {x y} {
 }
 set ::cts_spine_split $spine_split
 set ::cts_riser_split $riser_split
+set ::cts_s1_split [lindex $s1_tap 0]
 set cloned 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -142,7 +145,7 @@ foreach pin [get_pins -of_objects [get_nets clk]] {
   set y [expr {$y / double($dbu)}]
   set gate [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
 
-  set region [clock_region $x $y]
+  set region [string map {s1_west s1 s1_east s1} [clock_region $x $y]]
   if {$gate} {
     dict lappend gates $region $pin
   } else {
@@ -172,28 +175,28 @@ set s2_west_pins [concat [dict get $registers s2_west] [dict get $gates s2_west]
 set s2_east_pins [concat [dict get $registers s2_east] [dict get $gates s2_east]]
 set all_pins [concat [dict get $registers s1] [dict get $gates s1] $s2_west_pins $s2_east_pins]
 
-# Build the trunk from the pin to the centre of S1
+# Build the shared trunk from the pin to the split point
 set net [trunk_buffer clk $all_pins $pocket clk_root]
-set tap(s1) [trunk_buffer $net $all_pins $s1_centre clk_s1_centre]
+set net [trunk_buffer $net $all_pins $riser_foot clk_trunk]
+set split_net [trunk_buffer $net $all_pins $split clk_split]
 
-# Branch along S1 and up each riser
-set net [trunk_buffer $tap(s1) $s2_west_pins $west_foot clk_west_foot]
-set tap(s2_west) [trunk_buffer $net $s2_west_pins $s2_west clk_s2_west]
-set net [trunk_buffer $tap(s1) $s2_east_pins $east_foot clk_east_foot]
-set tap(s2_east) [trunk_buffer $net $s2_east_pins $s2_east clk_s2_east]
-
-# Give S1 a local buffer, so that the trunk net at the centre of S1 drives
-# only the two feet and it. Split for fanout, that net delayed every S2
-# branch by a stage.
+# Give each branch its own driver at the split point, so that no branch
+# loads another's wire
 set s1_pins [concat [dict get $registers s1] [dict get $gates s1]]
-set tap(s1) [trunk_buffer $tap(s1) $s1_pins $s1_centre clk_s1_local]
+set net [trunk_buffer $split_net $s1_pins $split clk_s1_riser]
+set tap(s1) [trunk_buffer $net $s1_pins $s1_tap clk_s1]
+set net [trunk_buffer $split_net $s2_east_pins $split clk_s2_riser]
+set tap(s2_east) [trunk_buffer $net $s2_east_pins $s2_east_tap clk_s2_east]
+set net [trunk_buffer $split_net $s2_west_pins $split clk_west_gap]
+set net [trunk_buffer $net $s2_west_pins $west_gap clk_west_riser]
+set tap(s2_west) [trunk_buffer $net $s2_west_pins $s2_west_tap clk_s2_west]
 
 # Give the registers of each region a tap buffer of their own. The clock
 # gates stay on the tap net, so that every branch can be delayed on its
 # own once the tree is built.
-set point(s1) $s1_centre
-set point(s2_west) $s2_west
-set point(s2_east) $s2_east
+set point(s1) $s1_tap
+set point(s2_west) $s2_west_tap
+set point(s2_east) $s2_east_tap
 set tree_nets {}
 foreach region $regions {
   set pins [dict get $registers $region]

@@ -1,22 +1,12 @@
 # Placed timing report
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set srams {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
-  RM_IHPSG13_1P_512x32_c2_bm_bist}
 set reports $::env(FLOW_REPORTS)
 
 # Read the slow and fast views and the placed database
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach sram $srams {
-  read_liberty -corner slow $sram_lib/${sram}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_lib/${sram}_fast_1p32V_m55C.lib
-}
+source flow/read_views.tcl
 read_db $::env(FLOW_RESULTS)/$::env(PLACED_ODB)
 read_sdc constraints/proustite_cpe_func.sdc
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 
 # Report slack at the slow corner for setup, at both for hold

@@ -13,6 +13,13 @@ set ::scan_strip 40.0
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Release the lane power registers that flow/lane_anchor.tcl held
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [regexp {^u_accumulator\.u_lane\d\.power(_moved)?\\?\[} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Find the driving instance terminal of a net
 proc net_driver {net} {
   foreach iterm [$net getITerms] {

@@ -1,27 +1,16 @@
 # Timing of a saved stage in a fresh session
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set srams {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
-  RM_IHPSG13_1P_512x32_c2_bm_bist}
 set mode $::env(MODE)
 set reports $::env(FLOW_REPORTS)
 set stage [file rootname [file tail $::env(STAGE_ODB)]]
 
 # Read the slow and fast views and the stage's database
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach sram $srams {
-  read_liberty -corner slow $sram_lib/${sram}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_lib/${sram}_fast_1p32V_m55C.lib
-}
+source flow/read_views.tcl
 read_db $::env(STAGE_ODB)
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 
 # Estimate the wires from the global routes where they exist, else from
-# placement, with the clock on Metal4 and Metal5 as the tree was built
-set_wire_rc -clock -layers {Metal4 Metal5}
+# placement
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set parasitics "extracted"
 } elseif {[grt::have_routes]} {

@@ -37,7 +37,8 @@ if {$spef_file ne "" && [file exists $spef_file]} {
   read_spef $spef_file
   set parasitics "extracted ($spef_file)"
 } else {
-  source $platform/setRC.tcl
+  set ::layer_rc_corner $corner
+  source flow/layer_rc.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
