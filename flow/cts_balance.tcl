@@ -145,3 +145,27 @@ for {set round 0} {$round < $max_rounds} {incr round} {
 puts "cts_balance: added $added buffers in $round rounds"
 set target [branch_target $branches]
 branch_report after $branches $target $sram_lead
+
+# Give a register clock pin at the end of a long wire a buffer of its own.
+# The tree builder hangs a few registers on the nets between its levels,
+# and on run K3 five of them read 183 to 238 ps of clock slew at sign-off,
+# which the timing ECO then mended late. Leaf slews at the slow corner stay
+# under 60 ps, so 150 ps marks the long wires only.
+set sink_slew 0.15
+set sink_buffered 0
+foreach branch [clock_branches] {
+  foreach sink [lindex $branch 1] {
+    if {[string match RM_IHPSG13_* [pin_cell $sink]] || [get_property $sink slew_max] <= $sink_slew} {
+      continue
+    }
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getLocation]
+    set spot [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    puts [format "cts_balance: buffer for %s, clock slew %.3f ns" [get_full_name $sink] [get_property $sink slew_max]]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $sink -location $spot \
+      -buffer_name clk_sink -net_name clk_sink_net]
+    [sta::sta_to_db_inst $buffer] setPlacementStatus PLACED
+    incr sink_buffered
+  }
+}
+puts "cts_balance: $sink_buffered register clock pins got a buffer of their own"
+estimate_parasitics -placement

@@ -8,12 +8,14 @@
 # it, against 300. Here the fixes are chosen on the parasitics themselves,
 # with room for the reroute:
 # - an output that drives over 70% of its load limit, or whose slew at the
-#   slow corner is over 1.5 ns: its cell takes the next drive, or a buffer
+#   slow corner is over 2.1 ns: its cell takes the next drive, or a buffer
 #   of drive 8 beside it takes its loads where the cell has no stronger
 #   variant. The kit's limits grow with the drive, 0.3 pF for each unit
 #   of the cell name's drive number. A first cut at 1.5 ns alone (about
 #   80% at drive 1) left u_fft.u_crossbar.capture_leg[49] at 236 fF, and the
-#   reroute took it to 387 fF;
+#   full reroute of the time took it to 387 fF. Now that only changed nets
+#   are rerouted, 1.5 ns buffered 55 outputs of run K3 that were in no
+#   danger, 2.1 ns (84% of the limit) none;
 # - an SRAM input whose slew is over 80% of the macros' limit at the slow
 #   corner (0.5952 ns) gets a buffer of its own beside the pin, and the
 #   antenna diode beside the pin moves to the buffer's net;
@@ -21,7 +23,7 @@
 #   the pin that takes all its loads. The first cut took only outputs over
 #   the limit, and the reroute took another to 74.4 fF.
 
-set electrical_slew 1.5
+set electrical_slew 2.1
 set electrical_share 0.7
 set electrical_unit_load 0.3e-12
 set electrical_sram_load 0.064e-12

@@ -2,10 +2,13 @@
 #
 # Reads sign-off's parasitics of the routed base variant, balances the
 # clock branches on them (eco_clock_balance.tcl), repairs loads and slews
-# (eco_electrical.tcl), then setup and hold, and routes the block again.
+# (eco_electrical.tcl), then setup and hold, and reroutes the nets that the
+# repair changed (eco_reroute.tcl). Every other wire stays, and with it
+# sign-off's parasitics of those nets.
 # ECO_DRY_RUN=1 stops before any cell moves, after the repair's estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_reroute.tcl]
 set started [clock seconds]
 set lap $started
 proc step_done {step} {
@@ -25,37 +28,10 @@ proc report_slack {label} {
   }
 }
 
-# Each signal net with its pins, their cells and the cells' places
-proc net_pins {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
-}
-
-proc check_route {} {
-  if {![design_is_routed]} {
-    error "eco_timing: some nets are not routed"
-  }
-  set violations [drt::detailed_route_num_drvs]
-  puts "eco_timing: detailed routing left $violations violations"
-  return $violations
-}
-
 # Read both corners' views and the routed database
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -88,6 +64,10 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Take out the fill, and note every net's pins for the reroute
+remove_fillers
+reroute_start
+
 # Balance the clock branches on these parasitics
 source [file join [file dirname [info script]] eco_clock_balance.tcl]
 step_done "clock balance"
@@ -100,13 +80,6 @@ foreach net $clock_nets {
 }
 puts "eco_timing: [llength $clock_nets] clock nets are dont_touch"
 
-# Take out the fill
-remove_fillers
-
-# Give the global router the route stage's layers. The stage's own hook is
-# not sourced, since it also places diodes that a routed block already has.
-source $::env(FASTROUTE_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set pins_before [net_pins]
 
 # Note the endpoints below the hold margin while every net still carries
@@ -153,11 +126,20 @@ if {[llength $chained]} {
 }
 step_done "chain removal"
 
-# Repair slew and load on sign-off's parasitics first, then what is left
+# Route the block globally and let the router follow the repair. Buffer
+# removal, above and in the clock balance, comes first. The incremental
+# router joins the routes of the two nets that a removal merges at the
+# buffer's pin, and it stopped there (GRT-0703) on the balance buffers
+# that the clock balance dropped.
+reroute_track
+step_done "global routing"
+
+# Repair slew and load on sign-off's parasitics. repair_design is not run
+# after it: it sees only the new nets as violations, sizes them on
+# wire-load models, and on run K3 put a buf_1 on the enable net of the
+# crossbar's clock gates that sign-off read at 461 fF and -0.30 ns.
 source [file join [file dirname [info script]] eco_electrical.tcl]
 step_done "electrical repair"
-log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
-step_done "design repair"
 
 # Repair setup, then hold with a setup margin that it must not break.
 # Buffer removal stays off, because it crashed here in stitchTrees after
@@ -247,66 +229,15 @@ foreach inst $locked {
 check_placement -verbose
 step_done "legalization"
 
-# Count the nets whose pins changed, moved or were swapped, then drop
-# every wire and route the block again. The incremental global router
-# stops on the nets that buffer removal merges (GRT-0703), and a full
-# route of the block takes about 15 minutes on 8 threads.
-set rerouted 0
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    incr rerouted
-  }
-}
-puts "eco_timing: $rerouted nets changed"
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# Reroute the nets whose pins changed, moved or were swapped. A net that
+# buffer removal merged keeps the wires of one side only, and counts as
+# changed since it gained the other side's pins.
+puts "eco_timing: [llength [reroute_changed]] nets changed"
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
-
-# Route the block globally, then in detail
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-step_done "global routing"
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-log_cmd detailed_route {*}$route_args
-set violations [check_route]
-step_done "detailed routing"
-
-# Repair antennas on the new wires and route their diodes
-set rounds 0
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
-while {$antennas > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  if {![repair_antennas]} {
-    break
-  }
-  log_cmd detailed_route {*}$route_args
-  set violations [check_route]
-  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
-  incr rounds
-}
-puts "eco_timing: $rounds rounds of antenna repair left $antennas violations"
-step_done "antenna repair"
-
-# Fill the rows and connect the supplies of the new cells
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+lassign [reroute_finish] violations antennas
+step_done "rerouting"
 
 # Give every port's net the port's name. The scan stitching left each
 # scan input's port on a net of its own and its old net on the buffer's

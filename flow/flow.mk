@@ -139,7 +139,10 @@ ECO_SPEFS = $(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(ECO_SIGNOFF_OUT
 # ECO on run G's base estimated +0.106 ns, and sign-off read -0.054 ns
 # after the reroute (variant repair2); with 0.25 it estimates +0.255 ns.
 ECO_SETUP_MARGIN ?= 0.25
-ECO_HOLD_MARGIN ?= 0.08
+# The hold margin covers the clock sink buffers that the ECO adds, whose
+# delay it estimates low: with 0.08 the ECO of run K3 estimated +0.081 ns
+# and sign-off read +0.013 ns, on two registers behind such buffers.
+ECO_HOLD_MARGIN ?= 0.15
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/proustite_cpe/$(ECO_VARIANT)
 
 ORFS_ECO = TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory \
