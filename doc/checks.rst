@@ -30,11 +30,12 @@ target                          input                                 run time s
 ``check-utilization``           ``3_3_place_gp.odb``                  2 s
 ``check-clock-report``          ``6_final.odb`` and ``6_final.spef``  2 min at 56,000 cells (6 sessions)
 ``check-no-topmetal2``          ``6_final.gds``                       1 s for a 10 MB GDS
+``check-density``               ``6_final.gds``                       82 s on 3 threads
 ``check-power-sources``         ``6_final.odb`` and                   10 s
                                 ``signoff/proustite_cpe.power.toml``
 ``checks-early``                x_after_reset, scan flush and
                                 utilization, after global placement
-``checks-final``                all six on the final layout
+``checks-final``                all seven on the final layout
 ``checks-tests-early``          the bad-input tests that need no
                                 clock tree
 ``checks-tests``                every check on its bad input
@@ -158,6 +159,22 @@ cells and clock gates. Every other pin on a tree net is a sink.
   ``max_transition`` values of the pins, the SRAM clock pins included. Any
   pin over its limit fails.
 
+Metal density
+-------------
+
+``scripts/density.py`` reads the final GDS with ``klayout.db`` and the
+density rules from the PDK at run time: the limits from its rule files, and
+from its KLayout density deck the datatypes that count (drawing and fill,
+less slits), the window size and step, and which layers have window rules.
+For every metal layer from Metal1 to TopMetal1 it reports the density over
+the whole block and the lowest and highest density in the deck's windows
+(800 um at a 400 um step), against the rules (M1.j and M1.k to M5.j and
+M5.k, the MnFil window rules, TM1.c and TM1.d). A layer over a maximum
+anywhere fails, since the chip's fill can add metal but never remove it. A
+layer under a minimum is reported with what the chip's fill must add. A
+missing layer, any shape of the block on TopMetal2, or a deck that the
+script cannot parse also fails.
+
 TopMetal2 and keep-out
 ----------------------
 
@@ -197,6 +214,16 @@ test                   planted fault                              expected failu
 ``test-no-topmetal2``  a TopMetal2 strap, and a wire and a cell   shapes on TopMetal2 and in the
                        in the keep-out, in a small GDS            keep-out, while the clean GDS
                        (``no_topmetal2_gds.py``)                  passes
+``test-density``       a solid Metal3 square over a whole         Metal3 at 100% in a window, and
+                       window, and a GDS without Metal4           no shape on Metal4, while the clean
+                       (``density_gds.py``)                       GDS passes
+``test-floorplan-eco`` two sample pins swapped and ``est_valid``  sample pins out of order, and a
+                       moved one track on the ECO revision's      pin moved from the base
+                       pins (``eco_pins_swapped.tcl``)
+``test-eco-share``     a sign-off report with 1,840 changed       3.03% over the 3% limit, and no
+                       cells, and one without the frozen figures  frozen figures
+                       (``eco_share_over.json``,
+                       ``eco_share_base.json``)
 ====================== ========================================== ===================================
 
 Limits

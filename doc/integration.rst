@@ -129,10 +129,9 @@ At the workload's activity (the bench's ``workload`` run, typical corner,
 extracted parasitics) the block draws 46.3 mW, of which the SRAMs take
 14.7 mW and the clock network 12.7 mW. The sign-off's static drop is
 0.67 mV (0.056%) on ``VDD`` and 0.45 mV on ``VSS`` at the worst point
-(the clean rebuild of commit 1415686 by ``make signoff``). The kit's density
-rules for TopMetal1 were not checked on the block, whose straps cover
-about a sixth of the area. Chip-level fill must bring it to the kit's
-minimum.
+(the clean rebuild of commit 1415686 by ``make signoff``). The TopMetal1
+straps cover 16.87% of the block, under the kit's minimum of 25%, so
+chip-level fill must add to them (section Metal density).
 
 Metal density
 -------------

@@ -402,6 +402,37 @@ clock pin at the slow corner on the first route. The block has 21 gates.
 ``scan_mode`` makes every gate transparent and holds both reset
 synchronisers released.
 
+Clock tree
+----------
+
+The ``clk`` pin is in the south pocket. The trunk runs up S1 to the foot of
+the east riser and up the riser to a split point at the gap between rows 2
+and 3, so S1 and S2 share the tree to there. At the split each branch has
+its own driver: one runs down the riser to the tap at the centre of S1, one
+up to the tap in the east of S2, both about 760 um of wire, and one along
+the gap and up the west riser to the tap in the west of S2.
+
+=============== ===================== ==================================
+tap             place (um)            clock gates and registers
+=============== ===================== ==================================
+S1              (1,520, 585)          FFT units, work banks, octant
+                                      tables, lane power units
+S2 east         (1,880, 1,735)        capture, accumulator, peak search,
+                                      spectrum, sequencer
+S2 west         (497, 1,735)          capture banks, two registers
+=============== ===================== ==================================
+
+A clock gate whose registers lie in more than one of S1 west, S1 east (split
+at the S1 tap), S2 west and S2 east is cloned for each, and every gate sits
+at the middle of its registers. Each tap drives its gates and a buffer of
+its own for the ungated registers, and the tree builder builds each gated
+net with at most eight sinks a leaf. The branches are then balanced to the
+latest register branch by ``sg13g2_buf_2`` cells in front of the early ones,
+with the SRAM branches 0.3 ns earlier, which takes up part of the macros'
+0.40 ns input hold and gives their read paths the same. Insertion delay is
+at most 3.0 ns at the slow corner, and the tree is frozen after the base
+sign-off.
+
 Scan
 ----
 
