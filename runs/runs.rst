@@ -223,3 +223,73 @@ standard cell area without the macros.
      - 0
      - 852,654
      - clean_rebuilds.rst
+   * - 2026-12-26
+     - RTL of the freeze, commit 1415686 base
+     - incremental timing ECO on the rebuild's routed base (variant ecoinc3, 10.4 min on 4 threads), sign-off of slack, clocks, electrical, routing and antennas
+     - 0.251
+     - 0.0
+     - 0.026
+     - 0
+     - 0
+     -
+     - timing_eco_incremental.rst
+   * - 2026-12-26
+     - RTL of the freeze
+     - run K: fitted layer RC, shared trunk, lane power registers held at the edge of S1; global route stopped (FLW-0953, an SRAM pin's diode legalized 70 um away)
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     - worst_paths.rst
+   * - 2026-12-26
+     - RTL of the freeze
+     - run K2: power registers only held, gates cloned for both halves of S1; global route and its repair (estimate)
+     - 0.266
+     - 0.0
+     - -0.016
+     - 0
+     - not run
+     -
+     - layer_rc.rst
+   * - 2026-12-26
+     - RTL of the freeze
+     - run K3: power and power_moved held in the spines; routed base, sign-off of slack, clocks and electrical before the ECO (3 clock pins and 10 electrical misses)
+     - 0.290
+     - 0.0
+     - 0.041
+     - 0
+     - 0
+     -
+     - clock_trunk.rst
+   * - 2026-12-26
+     - RTL of the freeze
+     - run K3 with the incremental ECO and its generic repair_design (10.9 min on 8 threads); sign-off FAIL on the crossbar gates' enable and its new buffer's load
+     - -0.296
+     - -0.55
+     - 0.008
+     - 0
+     - 0
+     -
+     - timing_eco_incremental.rst
+   * - 2026-12-26
+     - RTL of the freeze
+     - a second ECO round on the first; the generic repair_design did the same again
+     - -0.862
+     - -3.11
+     - 0.074
+     - 0
+     - 0
+     -
+     - timing_eco_incremental.rst
+   * - 2026-12-26
+     - RTL of the freeze
+     - run K3 with the ECO of commit 95ff43c (no generic repair_design, slew threshold 2.1 ns), sign-off of slack, clocks and electrical all pass
+     - 0.307
+     - 0.0
+     - 0.013
+     - 0
+     - 0
+     -
+     - timing_eco_incremental.rst

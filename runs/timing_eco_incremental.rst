@@ -169,3 +169,42 @@ Unchecked
   of ``reroute_track``, which writes nothing.
 * Only the items listed above were signed off. DRC, LVS and the rest of
   ``signoff run`` were not run on ``ecoinc3``.
+
+Run K3
+------
+
+The stage then ran on the routed base of run K3 (record Shared clock
+trunk), whose sign-off read +0.290 ns of setup and +0.041 ns of hold before
+any ECO, with 8 SRAM input slews, 2 loads and 3 clock pins over their
+limits. The first run (variant k3repair) fixed those and broke the
+crossbar gates' enable path::
+
+  fail setup/func/slow_1p08V_125C: -0.29648 ns (at least 0), u_sequencer.frame_start$_DFF_PN0_/Q to u_fft.u_crossbar_gate.u_gate/GATE
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout20372/X 461 fF (at most 300)
+
+``fanout20372`` is an ``sg13g2_buf_1`` that the stage's generic
+``repair_design`` added after the electrical repair. That command sees
+only the new nets as violations, since they have no parasitics, and sizes
+them on wire-load models (EST-0027). A second round on the first round's
+layout and extraction (variant k3r2) did the same again, -0.862 ns. The
+generic ``repair_design`` was therefore taken out, and the electrical
+repair's slew threshold raised from 1.5 to 2.1 ns: with the incremental
+reroute, unchanged nets keep their loads, and 1.5 ns had buffered 55
+outputs that were in no danger. The run with both (variant k3b, 23.7 min on
+3 threads) passed slack, electrical and clocks:
+
+============ ========= ========= ========= =========
+variant      setup     hold      electrical clocks
+============ ========= ========= ========= =========
+base of K3   +0.290    +0.041    10 over   3 over
+k3repair     -0.296    +0.008    11 over   pass
+k3r2         -0.862    +0.074    3 over    pass
+k3b          +0.307    +0.013    pass      pass
+============ ========= ========= ========= =========
+
+The worst holds of k3b, +0.013 and +0.030 ns, end on
+``u_accumulator.u_lane0.stage_valid[0]`` and ``read_pending[0]``, whose
+clock pins the stage had given a buffer of their own (``clk_sink_eco``).
+The stage estimated those buffers' delay low. The tree stage now buffers
+such pins itself, so that the repairs after it see them, and the ECO's
+hold margin is 0.15 ns (commit 95ff43c); the clean rebuild judges both.
