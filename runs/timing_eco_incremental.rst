@@ -198,7 +198,7 @@ variant      setup     hold      electrical clocks
 ============ ========= ========= ========= =========
 base of K3   +0.290    +0.041    10 over   3 over
 k3repair     -0.296    +0.008    11 over   pass
-k3r2         -0.862    +0.074    3 over    pass
+k3r2         -0.862    +0.074    11 over   pass
 k3b          +0.307    +0.013    pass      pass
 ============ ========= ========= ========= =========
 
