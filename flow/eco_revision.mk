@@ -47,6 +47,7 @@ $(ECO_PINS_TRIAL): $(ECO_REVISION_START) flow/eco_pins.tcl tests/cases/eco_pins_
 
 # Floorplan check in the revision's mode, and its bad input
 check-floorplan-eco: $(ECO_FLOORPLAN_ODB)
+	mkdir -p $(ECO_REVISION_BUILD)
 	set -o pipefail; CPE_REVISION=eco BASE_ODB=$(ECO_REVISION_START) PLACED_ODB=$(ECO_FLOORPLAN_ODB) \
 	  $(ECO_REVISION_OPENROAD) scripts/check_floorplan.tcl | tee $(ECO_REVISION_BUILD)/check_floorplan.log
 
@@ -76,24 +77,60 @@ test-eco-share:
 	  python3 scripts/eco_share.py --report tests/cases/eco_share_base.json \
 	  --base-report tests/cases/eco_share_base.json
 
-# Sign-off of the revision, once the ECO stage exists
-#
-# 1. `make signoff` builds and signs off the base revision. Its final
-#    layout (variant repair) is the start, and build/signoff/proustite_cpe
-#    holds its report.
-# 2. The revision's ECO stage runs as FLOW_VARIANT=eco on that start, with
-#    CPE_REVISION=eco in its environment so that the SDC gives the
-#    revision's budgets, and with sign-off's parasitics of the start
-#    (`signoff run signoff/proustite_cpe.toml --only parasitics`). It
-#    sources flow/eco_pins.tcl before its repair, buffers and resizes the
-#    sample and spectrum paths, reroutes the changed nets, and writes
-#    6_1_fill.odb for the finish and GDS steps, which leave 6_final.odb
-#    and 6_final.gds under $(ECO_REVISION_RESULTS).
-# 3. `signoff run signoff/proustite_cpe_eco.toml -j 8 --record --out
-#    build/signoff/proustite_cpe_eco` judges the revision. Start cells
-#    that the frozen check finds moved go under [frozen] except, each with
-#    its cause.
-# 4. `make check-floorplan-eco ECO_FLOORPLAN_ODB=$(ECO_REVISION_RESULTS)/6_final.odb`,
-#    `make check-eco-share`, and `make checks-final` with
-#    CHECKS_FINAL_RESULTS=$(ECO_REVISION_RESULTS) judge the rest. Any
-#    failure fails the run, as in the base's `make signoff`.
+# ECO stage on the start, with sign-off's parasitics of the start
+ECO_REVISION_PARASITICS_OUT ?= $(ECO_REVISION_BUILD)/signoff-start
+ECO_REVISION_SPEFS = $(ECO_REVISION_PARASITICS_OUT)/parasitics/slow_1p08V_125C.spef \
+  $(ECO_REVISION_PARASITICS_OUT)/parasitics/fast_1p32V_m40C.spef
+ECO_REVISION_SETUP_MARGIN ?= 0.25
+ECO_REVISION_HOLD_MARGIN ?= 0.08
+# Setup margin that the block's worst paths get by sizing, for the
+# neighbours that the reroute moves
+ECO_REVISION_BLOCK_MARGIN ?= 0.1
+ECO_REVISION_SLEW_MARGIN ?= 10
+ECO_REVISION_CAP_MARGIN ?= 10
+
+ORFS_ECO_REVISION = CPE_REVISION=eco TMPDIR=/tmp taskset -c $(ECO_REVISION_CPUS) $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=build/orfs FLOW_VARIANT=eco NUM_CORES=$(ECO_REVISION_THREADS) \
+  VERILOG_FILES="$(FLOW_RTL)"
+
+.PHONY: eco-revision eco-revision-stage eco-revision-parasitics eco-revision-signoff
+
+eco-revision-stage: $(ECO_REVISION_SPEFS)
+	ECO_ODB=$(ECO_REVISION_START) ECO_PARASITICS=$(ECO_REVISION_PARASITICS_OUT)/parasitics \
+	  ECO_SETUP_MARGIN=$(ECO_REVISION_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_REVISION_HOLD_MARGIN) \
+	  ECO_BLOCK_SETUP_MARGIN=$(ECO_REVISION_BLOCK_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_REVISION_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_REVISION_CAP_MARGIN) \
+	  $(ORFS_ECO_REVISION) run RUN_SCRIPT=flow/eco_revision.tcl RUN_LOG_NAME_STEM=6_0_eco_revision
+	cp $(ECO_REVISION_RESULTS)/6_1_fill.sdc $(ECO_REVISION_RESULTS)/6_final.sdc
+	$(ORFS_ECO_REVISION) do-6_report
+	$(ORFS_ECO_REVISION) do-gds
+
+eco-revision-parasitics: $(ECO_REVISION_SPEFS)
+
+# Sign-off's configuration of the base revision names the start (variant
+# repair) as its final layout
+$(ECO_REVISION_SPEFS) &: $(ECO_REVISION_START)
+	$(ECO_REVISION_RUN) signoff run signoff/proustite_cpe.toml --only parasitics \
+	  -j $(ECO_REVISION_THREADS) --out $(ECO_REVISION_PARASITICS_OUT)
+	@for spef in $(ECO_REVISION_SPEFS); do \
+	  test -s $$spef || { echo "eco-revision-parasitics: sign-off wrote no $$spef"; exit 1; }; \
+	done
+
+eco-revision-signoff:
+	$(ECO_REVISION_RUN) signoff run $(ECO_REVISION_CONFIG) -j $(ECO_REVISION_THREADS) --record \
+	  --out $(ECO_REVISION_SIGNOFF_OUT)
+
+# The revision from the signed-off base: the ECO stage, its sign-off, the
+# floorplan check on its final layout, its share of changed cells and the
+# project's checks of a final layout. Every step runs, and any failure
+# fails the whole.
+eco-revision:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-revision-stage || status=1; \
+	$(MAKE) --no-print-directory eco-revision-signoff || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan-eco check-eco-share \
+	  ECO_FLOORPLAN_ODB=$(ECO_REVISION_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory checks-final CHECKS_FINAL_RESULTS=$(ECO_REVISION_RESULTS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "eco-revision: FAIL, see the steps above"; exit 1; fi; \
+	echo "eco-revision: every step ran, and the verdict is the sign-off run's last line"
