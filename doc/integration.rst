@@ -74,7 +74,9 @@ clocks running. Either reset may be applied alone; the other domain keeps
 running.
 
 The block's clock insertion delay is planned at 3.0 ns or less at the slow
-corner, which the port budgets below assume.
+corner, which the port budgets below assume. On the final layout of the
+clean rebuild of commit 95ff43c it is 1.132 to 2.487 ns for ``clk`` and
+0.356 to 1.153 ns for ``ring_clk`` at the slow corner.
 
 Port budgets
 ------------
@@ -126,10 +128,10 @@ limit of 2% per rail (24 mV) is shared between the chip's grid and the
 block.
 
 At the workload's activity (the bench's ``workload`` run, typical corner,
-extracted parasitics) the block draws 46.3 mW, of which the SRAMs take
-14.7 mW and the clock network 12.7 mW. The sign-off's static drop is
-0.67 mV (0.056%) on ``VDD`` and 0.45 mV on ``VSS`` at the worst point
-(the clean rebuild of commit 1415686 by ``make signoff``). The TopMetal1
+extracted parasitics) the block draws 46.6 mW, of which the SRAMs take
+14.7 mW and the clock network 12.9 mW. The sign-off's static drop is
+0.40 mV (0.033%) on ``VDD`` and 0.37 mV on ``VSS`` at the worst point
+(the clean rebuild of commit 95ff43c by ``make signoff``). The TopMetal1
 straps cover 16.87% of the block, under the kit's minimum of 25%, so
 chip-level fill must add to them (section Metal density).
 
@@ -141,18 +143,19 @@ only, which carry nothing but their Metal1 supply rails, and its metal fill
 step is off. Every metal layer of the block is under the kit's minimum
 density and none is over a maximum, so your chip's fill must add the
 metal below. The figures are from ``make check-density`` on the final
-layout of the clean rebuild of commit 1415686 (run record Metal density of
-the final layout). They are percent of the block's area, 3,130 x 2,408 um,
-and of its 42 windows of 800 x 800 um at a 400 um step.
+layout of the clean rebuild of commit 95ff43c (the record Metal density of
+the final layout has the same check on the rebuild of commit 1415686).
+They are percent of the block's area, 3,130 x 2,408 um, and of its 42
+windows of 800 x 800 um at a 400 um step.
 
 ========== ======= ============================= ==================================
 layer      block   to add for the global minimum to add in the sparsest window
 ========== ======= ============================= ==================================
-Metal1     23.99   11.01 (829,689 um2), M1.j     14.75, 18 windows under M1Fil.h
-Metal2     18.05   16.95 (1,277,460 um2), M2.j   21.87, 37 windows under M2Fil.h
-Metal3     20.77   14.23 (1,072,468 um2), M3.j   21.42, 29 windows under M3Fil.h
-Metal4     20.29   14.71 (1,109,056 um2), M4.j   22.04, 33 windows under M4Fil.h
-Metal5     11.07   23.93 (1,803,586 um2), M5.j   18.01, all 42 under M5Fil.h
+Metal1     23.98   11.02 (830,790 um2), M1.j     14.20, 19 windows under M1Fil.h
+Metal2     18.01   16.99 (1,280,905 um2), M2.j   21.51, 37 windows under M2Fil.h
+Metal3     20.76   14.24 (1,073,068 um2), M3.j   21.06, 29 windows under M3Fil.h
+Metal4     20.29   14.71 (1,109,068 um2), M4.j   21.92, 33 windows under M4Fil.h
+Metal5     11.06   23.94 (1,804,720 um2), M5.j   18.07, all 42 under M5Fil.h
 TopMetal1  16.87   8.13 (612,934 um2), TM1.c     no window rule
 TopMetal2  0       all of TM2.c (25)             no window rule
 ========== ======= ============================= ==================================
@@ -160,9 +163,9 @@ TopMetal2  0       all of TM2.c (25)             no window rule
 The global minimums are 35% for Metal1 to Metal5 and 25% for TopMetal1
 and TopMetal2, and the window minimum is 25%. Place the fill over the
 block's area, between its wires, and not only around it, since no Metal5
-window inside the block reaches 25% (the densest holds 17.17%). The
+window inside the block reaches 25% (the densest holds 17.66%). The
 north-east window, which holds the keep-out, is the sparsest on every
-layer. The densest window of the block holds 37.90% (Metal4), well under
+layer. The densest window of the block holds 38.09% (Metal4), well under
 the 75% maximum. Run the kit's density rules on the chip after its fill,
 since the chip's windows do not line up with the block's.
 

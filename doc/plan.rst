@@ -447,7 +447,10 @@ Size
 The block is built with P = 4, one radix-4 butterfly a cycle, which gives a
 frame of 6,199 cycles in the workload run against the 6,222 that the frame
 goal allows. The counts below are of the synthesized netlist, without the
-buffers that ABC inserts and that the flow removes at the floorplan.
+buffers that ABC inserts and that the flow removes at the floorplan, except
+the last row. The synthesis of the clean rebuild of commit 95ff43c gave
+44,921 cells without those buffers, and its sign-off counted 44,901 logic
+cells.
 
 =============================================== =========== ================
 netlist                                         cells       source
@@ -458,6 +461,8 @@ flow synthesis, ABC area script, P = 4          45,083      ``make synth``
                                                             before the
                                                             freeze
 flow synthesis at the freeze, P = 4              44,921      ``make synth``
+placed cells without fill, final layout of the   60,039      sign-off's
+clean rebuild of commit 95ff43c                              ``size``
 FFT engine alone                                17,078      its own synthesis
 four accumulator lanes alone                    about 10,400
 =============================================== =========== ================

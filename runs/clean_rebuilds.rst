@@ -140,3 +140,66 @@ It wrote the figures of ``runs/signoff.csv`` (setup +0.024629 ns, hold
 +0.048987 ns, power 46.348 mW, cell area 852,654 um2). The lock check is
 not applicable in a clone; ``signoff run --only lock`` in the working copy
 passed (2 of 2 items).
+
+Commit 95ff43c
+--------------
+
+With the fitted layer RC, the shared clock trunk, the lane registers held
+in their spines and the incremental timing ECO (records Layer RC fitted to
+the sign-off extraction, Shared clock trunk, Worst paths at their cause,
+Incremental reroute in the timing ECO), in a clean clone beside the
+locked limits, with an empty HOME, on CPUs 7 to 14 (the flow on 8
+threads, the sign-off with ``-j 8``), from 11:30 to 13:46 on 2026-12-26:
+
+======================================= ===================
+step                                    finished
+======================================= ===================
+synthesis                               11:31
+placement with scan stitching           11:37
+clock tree                              11:42
+routing, fill, base variant's GDS       12:14
+sign-off extraction, timing ECO, GDS    12:33 (ECO 12.4 min)
+sign-off run with ``--record``          13:37 (DRC 3,569 s)
+project checks                          13:46
+======================================= ===================
+
+The ECO's own lines::
+
+  eco_timing: before repair slow: setup WNS 0.252 ns, TNS 0.00 ns, hold WNS 0.152 ns
+  eco_timing: before repair fast: setup WNS 3.420 ns, TNS 0.00 ns, hold WNS 0.042 ns
+  eco_clock_balance: added 1 and dropped 25 balance buffers
+  eco_clock_balance: 2 register clock pins got a buffer of their own
+  eco_electrical: 69 cells upsized, 18 output buffers, 24 SRAM pin buffers
+  eco_timing: after repair, new nets estimated slow: setup WNS 0.252 ns, hold WNS 0.316 ns
+  eco_timing: after repair, new nets estimated fast: setup WNS 3.467 ns, hold WNS 0.150 ns
+  eco_timing: 515 cells added, 69 resized, 29 removed
+  eco_reroute: 584 of 59548 cells added, resized or moved (0.98%)
+  eco_reroute: 1282 nets rerouted
+  eco_timing: done in 12.4 min
+
+Most of the 515 added cells are hold buffers, from the 530 endpoints under
+the hold margin of 0.15 ns. The sign-off's last line::
+
+  SIGNOFF PASS proustite_cpe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=============== ============== ==============
+mode and corner setup (ns)     hold (ns)
+=============== ============== ==============
+func, slow      +0.255         +0.332
+func, typ       +2.495         +0.188
+func, fast      +3.450         +0.064
+shift, slow     +7.320         +0.332
+shift, typ      +8.407         +0.188
+shift, fast     +9.027         +0.064
+=============== ============== ==============
+
+No electrical miss. Clock-pin slew 71.5 ps at typ, port-register skew for
+``clk`` 0.149 ns at slow, DRC 0 markers, LVS clean, static drop 0.40 mV
+(0.033%) on ``VDD`` and 0.37 mV on ``VSS``, power 46.6 mW (clock 12.9,
+SRAMs 14.7), 60,039 placed cells with 848,522 um2 of cell area. The lock
+check passed. The project's checks on the final layout: four-state (RTL
+and final netlist), utilization 51.49%, scan flush (4,678 flops), clock
+report (``clk`` 1.132 to 2.487 ns at slow), TopMetal2 and metal density
+passed, every bad-input test rejected its input, and the supply feed
+points matched the layout. ``make signoff`` ended at 13:46 with
+``signoff: every step ran, and the verdict is the sign-off run's last line``.

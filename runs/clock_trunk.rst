@@ -48,3 +48,32 @@ tree stage, where they spread over 1.06 ns before, so the balance buffers
 left equalize only the depth of the subtrees below the gates. The tree
 stage's own estimates now hold at sign-off (record Layer RC fitted to the
 sign-off extraction), and the ECO drops a quarter as many buffers.
+
+Final layouts
+-------------
+
+The clean rebuilds of commits 1415686 (before) and 95ff43c (after), each
+after its timing ECO, read with the sign-off's parasitics at the slow
+corner (branch means by ``scripts/correlation.tcl``, insertion by the
+clock report, clock power by the sign-off at the workload's activity):
+
+=============================================== ================= =================
+figure                                          before            after
+=============================================== ================= =================
+``clk`` insertion, earliest to latest sink      0.862 to 2.250 ns 1.132 to 2.487 ns
+``ring_clk`` insertion                          0.988 to 1.221 ns 0.356 to 1.153 ns
+register branch means                           2.00 to 2.20 ns   2.25 to 2.38 ns
+SRAM branch means                               1.71 to 1.82 ns   1.97 to 2.08 ns
+branches                                        30                38
+balance buffers in the final layout             96                123
+clock power                                     12.7 mW           12.9 mW
+setup WNS, slow/func                            +0.025 ns         +0.255 ns
+=============================================== ================= =================
+
+The register branches now lie within 0.13 ns of each other, against
+0.20 ns, and the setup margin at slow/func grew by 0.23 ns. The tree is
+0.2 ns later than before, since S1 now waits for the trunk to reach the
+split. The final layout keeps more balance buffers than before, because the
+eight new branches of the cloned S1 gates are small and are padded to the
+latest branch, and the clock power did not fall. Fewer balance buffers
+would need the small branches hung lower in the tree, which was not tried.

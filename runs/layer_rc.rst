@@ -69,12 +69,27 @@ read +0.290 ns of setup and +0.041 ns of hold at sign-off before the
 timing ECO, against -1.161 and +0.030 ns before.
 
 The worst setup paths after the change are the twiddle 3 multiplies in
-the east of S1 (record Worst paths at their cause). Placement and the tree stage
-read them about 1 ns better than sign-off, and global routing 0.14 ns
-better. The cause of the gap before global routing was not traced: the
-stages before it estimate wires as Steiner trees, which do not see the
-detours that the routes to these registers take. Global routing, where the
-flow repairs timing last, is within the aim of about 0.1 to 0.2 ns.
+the east of S1 (record Worst paths at their cause). Placement and the tree
+stage read them about 1 ns better than sign-off, and global routing
+0.14 ns better. On the clean rebuild of commit 95ff43c, which read the same
+differences within 0.06 ns, the path to ``u_fft.u_twiddle3.partial_im[9]``
+shows the cause::
+
+  figure                                   tree stage  sign-off
+  cosine_negative/Q, load                  0.058 pF    0.179 pF
+  cosine_negative/Q, delay                 0.583 ns    1.109 ns
+  fanout18255/X, load                      0.141 pF    0.257 pF
+  launch clock at cosine_negative/CLK      2.345 ns    2.564 ns
+  capture clock at partial_im[9]/CLK       2.077 ns    2.129 ns
+  slack                                    +1.266 ns   +0.252 ns
+
+The sign register's output net, which reaches both halves of the
+multiply, reads three times the capacitance once routed. The stages before
+global routing estimate a net as its Steiner tree, which does not see the
+detours that the routes around the macros take, and a single net of that
+kind costs 0.5 ns here. The rest is 0.17 ns of skew on this register pair.
+Global routing, where the flow repairs timing last before the ECO, is
+within 0.17 ns on average and 0.34 ns at most on these paths.
 
 The tables in full are written by::
 

@@ -293,3 +293,13 @@ standard cell area without the macros.
      - 0
      -
      - timing_eco_incremental.rst
+   * - 2026-12-26
+     - RTL of the freeze, commit 95ff43c
+     - clean rebuild by make signoff (2 h 16 min on 8 threads), fitted RC, shared trunk, lane registers held, incremental ECO; SIGNOFF PASS
+     - 0.255
+     - 0.0
+     - 0.064
+     - 0
+     - 0
+     - 848,522
+     - clean_rebuilds.rst
