@@ -115,8 +115,8 @@ Open points
 
 The full sign-off run (``build/signoff/eco-dev``) had passed 25 checks,
 frozen, equiv, slack, electrical, routing, antenna and LVS among them, when
-this record was written. DRC, gatesim, mutants and rtl were still running,
-so the run has no verdict here. ``make checks-final`` was not run on the
+its session ended with DRC, gatesim, mutants and rtl still running, so the
+run has no verdict. ``make checks-final`` was not run on the
 variant ``eco``, and the bad-input tests of the floorplan check and of
 ``eco_share.py`` were not repeated. The stage times only the slow and fast
 corners, and the typical corner rests on sign-off.
@@ -128,3 +128,34 @@ moved, not 0), and comments were added. That version has not been run.
 The router's moves of unchanged neighbours are the open risk of this stage:
 0.1 ns of block margin left 0.054 ns after the reroute, and a start with
 less slack on the paths through S2 may need more.
+
+Trial on the base of commit 95ff43c
+-----------------------------------
+
+The stage of commit 00418bb then ran on the final layout of the clean
+rebuild of commit 95ff43c, the signed-off base, with that rebuild's
+sign-off parasitics, on 7 threads (CPUs 0 to 6), in 14.1 min::
+
+  make eco-revision-stage ECO_REVISION_THREADS=7 ECO_REVISION_CPUS=0-6 \
+    ECO_REVISION_PARASITICS_OUT=<rebuild>/build/signoff/proustite_cpe
+  signoff run signoff/proustite_cpe_eco.toml -j 12 \
+    --only frozen,equiv,parasitics,slack,clocks,electrical,routing,antenna --out build/signoff/eco-rb
+
+The stage's own lines::
+
+  eco_revision: start, pins west slow: sample setup 2.82, sample hold 0.521, spectrum setup 3.75, spectrum hold 0.504 ns; block setup 0.255, hold 0.332 ns
+  eco_revision: after repair, new nets estimated slow: sample setup 0.67, sample hold 0.572, spectrum setup 3.75, spectrum hold 0.504 ns; block setup 0.255, hold 0.332 ns
+  eco_revision: 170 cells added, 0 resized, 0 removed, 0 moved after legalization
+  eco_reroute: 170 of 60054 cells added, resized or moved (0.28%)
+
+The block-wide sizing found nothing to do on this base. Sign-off passed
+equiv, parasitics, slack, clocks, electrical, routing and antennas: setup
++0.255 ns at slow/func and hold +0.067 ns at fast in both modes, as on the
+base, so the worst paths are the base's and the sample paths are not among
+them. The frozen check counted 170 cells added and none resized, removed
+or moved (0.28% of 60,039, ``eco_share.py``: PASS) and 278 nets rerouted,
+and failed on one item only: ``rebuffer20602``, the except entry of the
+first trial, names a cell that this run did not change. The list is empty
+since. DRC, LVS and the rest of the sign-off, the project's checks on the
+variant and the floorplan check in the revision's mode were not run on
+this trial.

@@ -21,12 +21,7 @@ keep = ["logic", "clock_tree", "outline", "placement"]
 reason = "the revision moves the sample pins north and tightens the sample and spectrum budgets on the signed-off layout; the ECO may only buffer and resize, and leaves the clock tree, the SRAMs and every flop where they are"
 # Start cells that the ECO moves, by name as the failure prints them, each
 # with its cause in a comment. Fill this list from the ECO's own run.
-except = [
-  # resized from sg13g2_buf_1 to sg13g2_buf_2 on the path to accumulator
-  # lane 0's power registers, the base's worst setup path; the wider cell
-  # was legalized one row up (3.78 um) and flipped
-  "rebuffer20602",
-]
+except = []
 
 # Scan ports, timed in both modes against the clock of their chain
 [[timing.port]]
