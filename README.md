@@ -37,8 +37,8 @@ rebuilt, levels, faults and record were not applicable. Every project
 check passed there. Setup is met by +0.255 ns at slow/func and hold by
 +0.064 ns at fast, beyond the 0.3 ns setup uncertainty and the 5% OCV
 derate. The commits after 95ff43c change no input of the base's build
-(records, documents, pictures, and the ECO revision's stage, which `make
-signoff` does not run yet).
+(records, documents, pictures, and the ECO revision's stage and
+configuration, which `make signoff` does not use yet).
 
 The ECO revision `proustite_cpe_eco` (sample pins on the north edge, 5.5
 and 5.0 ns budgets) has its constraints, configuration, pin move, ECO
@@ -100,7 +100,8 @@ The runs named in the tables:
   (section RTL freeze and outline).
 - CI: `make ci` in a clean clone of commit 0e8c6d4 passed in 1,118 s on 8
   CPUs (and of commit 95ff43c in 1,418 s on 3); the commits after 0e8c6d4
-  change documents and records only.
+  change documents, records and the ECO revision's configuration, which
+  `make ci` does not read.
 
 Closure with margin rests on these changes, each with its record in
 `runs/`:
