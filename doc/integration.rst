@@ -44,7 +44,8 @@ group, in order                          edge    first pin (um)         pitch
 ``ring_in_data[0:7]``, ``ring_rst_n``,
 ``ring_clk``, ``clk``, ``rst_n``,
 ``ring_out_strobe``,
-``ring_out_data[0:7]``, ``scan_out[0:7]``
+``ring_out_data[0:7]``,
+``scan_out[0:7]``
 ======================================== ======= ====================== =======
 
 A 10 um gap separates the south groups. ``flow/pins.tcl`` is the exact

@@ -452,20 +452,20 @@ the last row. The synthesis of the clean rebuild of commit 95ff43c gave
 44,921 cells without those buffers, and its sign-off counted 44,901 logic
 cells.
 
-=============================================== =========== ================
-netlist                                         cells       source
-=============================================== =========== ================
-first synthesis, generic Yosys script, P = 4    39,208      units as first
-                                                            written
-flow synthesis, ABC area script, P = 4          45,083      ``make synth``
-                                                            before the
-                                                            freeze
-flow synthesis at the freeze, P = 4              44,921      ``make synth``
-placed cells without fill, final layout of the   60,039      sign-off's
-clean rebuild of commit 95ff43c                              ``size``
-FFT engine alone                                17,078      its own synthesis
+=============================================== ============ ================
+netlist                                         cells        source
+=============================================== ============ ================
+first synthesis, generic Yosys script, P = 4    39,208       units as first
+                                                             written
+flow synthesis, ABC area script, P = 4          45,083       ``make synth``
+                                                             before the
+                                                             freeze
+flow synthesis at the freeze, P = 4              44,921       ``make synth``
+placed cells without fill, final layout of the   60,039       sign-off's
+clean rebuild of commit 95ff43c                               ``size``
+FFT engine alone                                17,078       its own synthesis
 four accumulator lanes alone                    about 10,400
-=============================================== =========== ================
+=============================================== ============ ================
 
 The requirements estimate about 32,000 cells, and P may be set from 2 to 4
 to come nearest. Only P = 4 is built. P = 2 would need two accumulator lanes

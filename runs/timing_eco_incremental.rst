@@ -193,14 +193,14 @@ reroute, unchanged nets keep their loads, and 1.5 ns had buffered 55
 outputs that were in no danger. The run with both (variant k3b, 23.7 min on
 3 threads) passed slack, electrical and clocks:
 
-============ ========= ========= ========= =========
+============ ========= ========= ========== =========
 variant      setup     hold      electrical clocks
-============ ========= ========= ========= =========
-base of K3   +0.290    +0.041    10 over   3 over
-k3repair     -0.296    +0.008    11 over   pass
-k3r2         -0.862    +0.074    11 over   pass
-k3b          +0.307    +0.013    pass      pass
-============ ========= ========= ========= =========
+============ ========= ========= ========== =========
+base of K3   +0.290    +0.041    10 over    3 over
+k3repair     -0.296    +0.008    11 over    pass
+k3r2         -0.862    +0.074    11 over    pass
+k3b          +0.307    +0.013    pass       pass
+============ ========= ========= ========== =========
 
 The worst holds of k3b, +0.013 and +0.030 ns, end on
 ``u_accumulator.u_lane0.stage_valid[0]`` and ``read_pending[0]``, whose
