@@ -1,14 +1,8 @@
 # ECO revision on the routed base
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] eco_reroute.tcl]
-set started [clock seconds]
-set lap $started
-proc step_done {step} {
-  set now [clock seconds]
-  puts [format "eco_revision: %s took %d s" $step [expr {$now - $::lap}]]
-  set ::lap $now
-}
+set eco_tool eco_revision
+source [file join [file dirname [info script]] eco_session.tcl]
 
 set sample_ports {smp_valid smp_i[*] smp_q[*]}
 set spectrum_ports {spec_valid spec_power[*] spec_bin[*]}
@@ -37,34 +31,11 @@ proc report_io_slack {label} {
   }
 }
 
-# Read both corners' views and the routed start
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(ECO_ODB)
-source $::env(LAYER_PARASITICS_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
+# Read the routed start with sign-off's parasitics and the revision's SDC
+set ::CPE_REVISION eco
+eco_read_routed
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Read sign-off's parasitics of the start, the revision's SDC with the
-# tree built, and the parasitics again, as the base's ECO does
-set spefs {}
-foreach corner $::env(CORNERS) {
-  set found [glob -nocomplain $::env(ECO_PARASITICS)/${corner}_*.spef]
-  if {[llength $found] != 1} {
-    error "eco_revision: need exactly one ${corner}_*.spef in $::env(ECO_PARASITICS), found [llength $found]"
-  }
-  dict set spefs $corner [lindex $found 0]
-  log_cmd read_spef -corner $corner [lindex $found 0]
-}
-set ::CPE_REVISION eco
-set ::clock_tree_built 1
-log_cmd read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-sta::set_gated_clk_checks_enabled 1
-dict for {corner spef} $spefs {
-  log_cmd read_spef -corner $corner $spef
-}
-step_done "reading"
 report_io_slack "start, pins west"
 
 # Take out the fill and note every net's pins and every cell
@@ -283,53 +254,11 @@ with_output_to_variable electrical {
 }
 puts "eco_revision: electrical misses after repair, estimated:\n$electrical"
 
-# Count the cells added, resized, removed and moved. A cell that is both
-# resized and moved counts in both, as the frozen check counts it.
-proc count_changes {} {
-  set added 0
-  set resized 0
-  set moved 0
-  set cells [cell_places]
-  dict for {name place} $cells {
-    if {![dict exists $::reroute_cells $name]} {
-      incr added
-      continue
-    }
-    set before [dict get $::reroute_cells $name]
-    if {[lindex $before 0] ne [lindex $place 0]} {
-      incr resized
-    }
-    if {[lrange $before 1 end] ne [lrange $place 1 end]} {
-      incr moved
-    }
-  }
-  set removed 0
-  foreach name [dict keys $::reroute_cells] {
-    if {![dict exists $cells $name]} {
-      incr removed
-    }
-  }
-  return [list $added $resized $removed $moved]
-}
+# Count the changes, then legalize the new and resized cells only
 lassign [count_changes] added resized removed moved
 puts "eco_revision: $added cells added, $resized resized, $removed removed, $moved moved before legalization"
 
-# Legalize the new and resized cells only. Every other placed cell is
-# locked for the placer and released after it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::reroute_cells $name]
-      && [lindex [dict get $::reroute_cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize
 lassign [count_changes] added resized removed moved
 puts "eco_revision: $added cells added, $resized resized, $removed removed, $moved moved after legalization"
 step_done "legalization"
@@ -345,20 +274,7 @@ puts "eco_revision: [llength [reroute_changed]] nets changed"
 lassign [reroute_finish] violations antennas
 step_done "rerouting"
 
-# Give every port's net the port's name
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$net getName] eq $name} {
-    continue
-  }
-  set other [$block findNet $name]
-  if {$other ne "NULL"} {
-    $other rename "[string map {[ _ ] {}} $name]_buffered"
-  }
-  $net rename $name
-  puts "eco_revision: named the net of port $name after it"
-}
+name_port_nets
 
 # Sum up
 lassign [count_changes] added resized removed moved
@@ -369,12 +285,4 @@ puts "eco_revision: $added cells added, $resized resized, $removed removed, $mov
 puts [format "eco_revision: %.2f%% of %d cells changed" \
   [expr {100.0 * ($added + $resized + $removed + $moved) / [dict size $::reroute_cells]}] [dict size $::reroute_cells]]
 
-# Write the variant's filled database and SDC for the finish step, or
-# keep the failed database for a look
-if {$violations > 0 || $antennas > 0} {
-  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
-  error "eco_revision: $violations routing and $antennas antenna violations remain"
-}
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-puts [format "eco_revision: done in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+eco_write $violations $antennas

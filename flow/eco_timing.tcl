@@ -8,14 +8,8 @@
 # ECO_DRY_RUN=1 stops before any cell moves, after the repair's estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] eco_reroute.tcl]
-set started [clock seconds]
-set lap $started
-proc step_done {step} {
-  set now [clock seconds]
-  puts [format "eco_timing: %s took %d s" $step [expr {$now - $::lap}]]
-  set ::lap $now
-}
+set eco_tool eco_timing
+source [file join [file dirname [info script]] eco_session.tcl]
 
 proc report_slack {label} {
   foreach corner $::env(CORNERS) {
@@ -28,43 +22,14 @@ proc report_slack {label} {
   }
 }
 
-# Read both corners' views and the routed database
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(ECO_ODB)
-source $::env(LAYER_PARASITICS_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
+# Read the routed database with sign-off's parasitics
+eco_read_routed
 set block [ord::get_db_block]
-
-# Read sign-off's parasitics for each corner, then the SDC with the tree
-# built. The SPEF is read again after the SDC, as sign-off does, because
-# the SDC's arrival queries keep reduced nets that a later set_load misses.
-set spefs {}
-foreach corner $::env(CORNERS) {
-  set found [glob -nocomplain $::env(ECO_PARASITICS)/${corner}_*.spef]
-  if {[llength $found] != 1} {
-    error "eco_timing: need exactly one ${corner}_*.spef in $::env(ECO_PARASITICS), found [llength $found]"
-  }
-  dict set spefs $corner [lindex $found 0]
-  log_cmd read_spef -corner $corner [lindex $found 0]
-}
-set ::clock_tree_built 1
-log_cmd read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-sta::set_gated_clk_checks_enabled 1
-dict for {corner spef} $spefs {
-  log_cmd read_spef -corner $corner $spef
-}
-step_done "reading"
 report_slack "before repair"
 
-# Note every cell's master before any change. Legalization moves only the
-# cells that are new or resized since, the clock buffers below included.
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# Take out the fill, and note every net's pins for the reroute
+# Take out the fill, and note every net's pins and every cell. Legalization
+# moves only the cells that are new or resized since, the clock buffers
+# below included.
 remove_fillers
 reroute_start
 
@@ -192,41 +157,10 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
   exit
 }
 
-# Count what the repair changed
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    incr added
-  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-set removed 0
-dict for {name master} $masters_before {
-  if {![string match sg13g2_fill_* $master] && [$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
+# Count what the repair changed, and legalize
+lassign [count_changes] added resized removed moved
 puts "eco_timing: $added cells added, $resized resized, $removed removed"
-
-# Legalize the new and resized cells only. Every other cell is locked
-# for the placer and released after it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize
 step_done "legalization"
 
 # Reroute the nets whose pins changed, moved or were swapped. A net that
@@ -239,29 +173,5 @@ foreach net $clock_nets {
 lassign [reroute_finish] violations antennas
 step_done "rerouting"
 
-# Give every port's net the port's name. The scan stitching left each
-# scan input's port on a net of its own and its old net on the buffer's
-# output, and the written netlist then joined the port to the wrong net.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$net getName] eq $name} {
-    continue
-  }
-  set other [$block findNet $name]
-  if {$other ne "NULL"} {
-    $other rename "[string map {[ _ ] {}} $name]_buffered"
-  }
-  $net rename $name
-  puts "eco_timing: named the net of port $name after it"
-}
-
-# Write the variant's filled database and SDC for the finish step, or
-# keep the failed database for a look
-if {$violations > 0 || $antennas > 0} {
-  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
-  error "eco_timing: $violations routing and $antennas antenna violations remain"
-}
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-puts [format "eco_timing: done in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+name_port_nets
+eco_write $violations $antennas
