@@ -118,19 +118,15 @@ $(ECO_REVISION_SPEFS) &: $(ECO_REVISION_START)
 	done
 
 eco-revision-signoff:
-	$(ECO_REVISION_RUN) signoff run $(ECO_REVISION_CONFIG) -j $(ECO_REVISION_THREADS) --record \
-	  --out $(ECO_REVISION_SIGNOFF_OUT)
+	mkdir -p $(SIGNOFF_LOGS)
+	set -o pipefail; $(ECO_REVISION_RUN) signoff run $(ECO_REVISION_CONFIG) -j $(ECO_REVISION_THREADS) \
+	  $(SIGNOFF_FLAGS) --out $(ECO_REVISION_SIGNOFF_OUT) | tee $(SIGNOFF_LOGS)/signoff_proustite_cpe_eco.log
 
-# The revision from the signed-off base: the ECO stage, its sign-off, the
-# floorplan check on its final layout, its share of changed cells and the
-# project's checks of a final layout. Every step runs, and any failure
-# fails the whole.
+# The revision from the signed-off base, as make signoff builds it, and its
+# share of changed cells
 eco-revision:
 	@status=0; \
-	$(MAKE) --no-print-directory eco-revision-stage || status=1; \
-	$(MAKE) --no-print-directory eco-revision-signoff || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan-eco check-eco-share \
-	  ECO_FLOORPLAN_ODB=$(ECO_REVISION_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory checks-final CHECKS_FINAL_RESULTS=$(ECO_REVISION_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory check-eco-share || status=1; \
 	if [ $$status -ne 0 ]; then echo "eco-revision: FAIL, see the steps above"; exit 1; fi; \
 	echo "eco-revision: every step ran, and the verdict is the sign-off run's last line"

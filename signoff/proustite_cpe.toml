@@ -84,3 +84,8 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous assert, release through cpe_reset_sync; the other domain sees the pin through cpe_sync to stop its half of the crossings"
+
+# Committed pin order, which make signoff writes again from the final layout before this run
+[[rebuilt]]
+committed = "doc/pins/proustite_cpe.csv"
+built = "build/views/proustite_cpe/proustite_cpe_pins.csv"
