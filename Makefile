@@ -33,7 +33,7 @@ include flow/views.mk
 # beside the ECO revision's stage, each chain on CPUs of its own. Every part
 # runs, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/proustite_cpe
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS := build/logs
 SIGNOFF_THREADS ?= 8
 SIGNOFF_CPUS ?= 7-14

@@ -211,20 +211,37 @@ file                                    content
 ``REVISION_slow_1p08V_125C.spef``,      sign-off's extraction at each corner
 ``REVISION_typ_1p20V_25C.spef``,
 ``REVISION_fast_1p32V_m40C.spef``
-``REVISION_func.sdc``,                  the mode SDCs as signed off
+``REVISION_func.sdc``,                  the mode SDCs, resolved on the final layout
 ``REVISION_shift.sdc``
 ``REVISION_pins.csv``                   the pin order, equal to ``doc/pins/REVISION.csv``
 ======================================= =============================================
 
 Both netlists are written from the final database without fill and
 antenna cells. The one without supply pins must equal the flow's
-``6_final.v``, or ``make views`` stops. An SDC copy starts with the
-revision's SDC variables (``set ::CPE_REVISION eco`` for the ECO revision),
-so that it gives that revision's budgets when it is read alone. The SDCs
-source sign-off's clock-arrival helper, ``/opt/signoff/sdc.tcl``. The folder
-also holds ``REVISION.odb``, a copy of the final database for
-``make io-paths``, and ``work/`` with the logs and the models' SDCs. Neither
-is a hand-off view.
+``6_final.v``, or ``make views`` stops. The folder also holds
+``REVISION.odb``, a copy of the final database for ``make io-paths``, and
+``work/`` with the logs and the models' SDCs. Neither is a hand-off view.
+
+Mode SDCs
+~~~~~~~~~
+
+The project's mode SDCs pick the revision's budgets by a variable and count
+each budget against the mean clock arrival at the block's registers, which
+they ask of the timer through sign-off's clock-arrival helper. The view of
+each mode is written instead by ``write_sdc`` from a session that has the
+final layout, sign-off's extraction and all three corners loaded, with the
+revision's variables set. It is plain SDC that you read alone. Each budget
+names, as ``-reference_pin``, the clock pin of the register nearest the mean
+arrival at every corner, and the clocks are propagated. The source's
+comments on the exceptions do not carry over: ``doc/plan.rst`` gives their
+reasons.
+
+``make views`` times each mode at the slow and fast corners twice, in
+sessions of their own, once with the source SDC as sign-off reads it and
+once with the view, and stops if the worst slack or any port's setup or
+hold slack differs by more than 2 ps. Sign-off picks the reference register
+at each corner alone, and a single register for all three corners lies up to
+1.35 ps from the fast corner's mean on the base layout.
 
 Abstract
 ~~~~~~~~
@@ -303,6 +320,7 @@ any part of it fails:
 * The mean clock-to-output delay falls from slow to typical to fast.
 * The netlists have and lack supply pins as named, and each SPEF is of
   the block.
+* Each mode SDC times the layout as its source does (section Mode SDCs).
 
 On the clean rebuild of commit 1415686, ``make views`` took 2 min on one
 CPU, about 30 s of it for each model. ``make views-tests`` plants a faulty

@@ -34,11 +34,25 @@ views: $(VIEWS_FILES)
 
 views-copies: $(VIEWS_COPIES)
 
+# Check the views, then time each mode at the slow and fast corners with
+# the source SDC and with the written one, each in a session of its own
+VIEWS_SDC_CHECK_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+VIEWS_SDC_CHECK = VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_STEM)_$$corner.spef
+
 views-check:
 	set -o pipefail; VIEWS_DIR=$(VIEWS_DIR) VIEWS_REVISION=$(VIEWS_REVISION) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
 	  VIEWS_MODES="$(VIEWS_MODES)" $(VIEWS_OPENROAD) flow/views_check.tcl | tee $(VIEWS_WORK)/views_check.log
+	set -o pipefail; failed=; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_SDC_CHECK_CORNERS); do \
+	  slacks=$(VIEWS_WORK)/sdc_check_$${mode}_$$corner; \
+	  $(VIEWS_SDC_CHECK) VIEWS_SDC=$(VIEWS_SDC_STEM)_$$mode.sdc VIEWS_SDC_ROLE=source VIEWS_SDC_VARS="$(VIEWS_SDC_VARS)" \
+	    VIEWS_SLACKS=$$slacks.source.tsv $(VIEWS_OPENROAD) flow/views_sdc_check.tcl | tee $$slacks.source.log \
+	  && $(VIEWS_SDC_CHECK) VIEWS_SDC=$(VIEWS_STEM)_$$mode.sdc VIEWS_SDC_ROLE=written VIEWS_SLACKS=$$slacks.written.tsv \
+	    VIEWS_SLACKS_REFERENCE=$$slacks.source.tsv $(VIEWS_OPENROAD) flow/views_sdc_check.tcl | tee $$slacks.written.log \
+	  || failed="$$failed $$mode/$$corner"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "views-check: FAIL, the written SDCs time differently from the source in$$failed"; exit 1; fi
 
-# Copy the layout, the database for the I/O paths, the extraction and the SDCs
+# Copy the layout, the database for the I/O paths and the extraction
 $(VIEWS_STEM).gds: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
@@ -51,13 +65,13 @@ $(VIEWS_STEM)_%.spef: $(VIEWS_PARASITICS)/%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-# Set the revision's SDC variables at the head of each copy, so that the
-# copy alone gives the revision's budgets
-$(VIEWS_STEM)_%.sdc: $(VIEWS_SDC_STEM)_%.sdc
-	mkdir -p $(@D)
-	{ for var in $(VIEWS_SDC_VARS); do \
-	    echo "set ::$${var%%=*} $${var#*=}"; echo "set ::env($${var%%=*}) $${var#*=}"; \
-	  done; cat $<; } > $@
+# Resolve each mode's SDC on the final layout at all three corners
+$(VIEWS_STEM)_%.sdc: $(VIEWS_SDC_STEM)_%.sdc $(VIEWS_ODB) \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef) flow/views_sdc.tcl
+	mkdir -p $(VIEWS_WORK)
+	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF_STEM=$(VIEWS_STEM) VIEWS_SOURCE_SDC=$< VIEWS_SDC=$@ \
+	  VIEWS_SDC_VARS="$(VIEWS_SDC_VARS)" $(VIEWS_OPENROAD) flow/views_sdc.tcl | tee $(VIEWS_WORK)/sdc_$*.log \
+	  || { rm -f $@; exit 1; }
 
 # Write the abstract and both netlists, and check the netlist against the flow's
 $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM).pg.v &: $(VIEWS_ODB) flow/views_abstract.tcl
@@ -109,6 +123,8 @@ io-paths: $(if $(filter $(VIEWS_REVISION)=$(VIEWS_DIR),$(IO_PATHS_REVISIONS)),$(
 # Bad inputs, one for each check
 VIEWS_TESTS = $(VIEWS_OUT)/tests
 VIEWS_EXPECT = scripts/expect_failure.sh
+VIEWS_SDC_TEST = VIEWS_MODE=func VIEWS_CORNER=slow_1p08V_125C VIEWS_ODB=$(VIEWS_ODB) \
+  VIEWS_SPEF=$(VIEWS_STEM)_slow_1p08V_125C.spef
 
 views-tests: $(VIEWS_FILES)
 	rm -rf $(VIEWS_TESTS)/views
@@ -123,6 +139,20 @@ views-tests: $(VIEWS_FILES)
 	PINS_ODB=$(VIEWS_TESTS)/pins/off_edge.odb PINS_CSV=$(VIEWS_TESTS)/pins/off_edge.csv PINS_REVISION=$(VIEWS_REVISION) \
 	  $(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/pins/off_edge.log 'Pin smp_valid touches no edge' \
 	  $(VIEWS_OPENROAD) scripts/pin_order.tcl
+	rm -rf $(VIEWS_TESTS)/sdc
+	mkdir -p $(VIEWS_TESTS)/sdc
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF_STEM=$(VIEWS_STEM) VIEWS_SOURCE_SDC=tests/cases/views_sdc_helper_clock.sdc \
+	  VIEWS_SDC=$(VIEWS_TESTS)/sdc/helper_clock.sdc VIEWS_SDC_VARS= $(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/sdc/helper_clock.log \
+	  'FLW-0987.*at_mean_arrival' $(VIEWS_OPENROAD) flow/views_sdc.tcl
+	test ! -e $(VIEWS_TESTS)/sdc/helper_clock.sdc
+	sed -f tests/cases/views_sdc_budget.sed $(VIEWS_STEM)_func.sdc > $(VIEWS_TESTS)/sdc/$(VIEWS_REVISION)_func.sdc
+	! cmp -s $(VIEWS_STEM)_func.sdc $(VIEWS_TESTS)/sdc/$(VIEWS_REVISION)_func.sdc
+	set -o pipefail; $(VIEWS_SDC_TEST) VIEWS_SDC=$(VIEWS_SDC_STEM)_func.sdc VIEWS_SDC_ROLE=source VIEWS_SDC_VARS="$(VIEWS_SDC_VARS)" \
+	  VIEWS_SLACKS=$(VIEWS_TESTS)/sdc/source.tsv $(VIEWS_OPENROAD) flow/views_sdc_check.tcl | tee $(VIEWS_TESTS)/sdc/source.log
+	$(VIEWS_SDC_TEST) VIEWS_SDC=$(VIEWS_TESTS)/sdc/$(VIEWS_REVISION)_func.sdc VIEWS_SDC_ROLE=written \
+	  VIEWS_SLACKS=$(VIEWS_TESTS)/sdc/budget.tsv VIEWS_SLACKS_REFERENCE=$(VIEWS_TESTS)/sdc/source.tsv \
+	  $(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/sdc/budget.log 'FAIL, func slow_1p08V_125C smp_valid setup slack' \
+	  $(VIEWS_OPENROAD) flow/views_sdc_check.tcl
 	rm -rf $(VIEWS_TESTS)/unconstrained
 	mkdir -p $(VIEWS_TESTS)/unconstrained
 	ln -s $(abspath $(VIEWS_STEM).odb) $(VIEWS_TESTS)/unconstrained/$(VIEWS_REVISION).odb
@@ -134,6 +164,15 @@ views-tests: $(VIEWS_FILES)
 	  --out $(VIEWS_TESTS)/unconstrained/io_paths.rst --work $(VIEWS_TESTS)/unconstrained/work \
 	  --modes func --corners slow_1p08V_125C
 	test ! -e $(VIEWS_TESTS)/unconstrained/io_paths.rst
+	rm -rf $(VIEWS_TESTS)/copied
+	mkdir -p $(VIEWS_TESTS)/copied
+	ln -s $(abspath $(VIEWS_STEM).odb) $(VIEWS_TESTS)/copied/$(VIEWS_REVISION).odb
+	ln -s $(abspath $(VIEWS_STEM)_slow_1p08V_125C.spef) $(VIEWS_TESTS)/copied/$(VIEWS_REVISION)_slow_1p08V_125C.spef
+	cp $(VIEWS_SDC_STEM)_func.sdc $(VIEWS_TESTS)/copied/$(VIEWS_REVISION)_func.sdc
+	$(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/copied/io_paths.log 'is not a written SDC of make views' \
+	  taskset -c $(VIEWS_CPUS) python3 scripts/io_paths.py $(VIEWS_REVISION)=$(VIEWS_TESTS)/copied \
+	  --out $(VIEWS_TESTS)/copied/io_paths.rst --work $(VIEWS_TESTS)/copied/work --modes func --corners slow_1p08V_125C
+	test ! -e $(VIEWS_TESTS)/copied/io_paths.rst
 	rm -rf $(VIEWS_TESTS)/stale
 	mkdir -p $(VIEWS_TESTS)/stale/results
 	ln -s $(abspath $(VIEWS_ODB)) $(VIEWS_TESTS)/stale/results/6_final.odb
@@ -147,4 +186,4 @@ views-tests: $(VIEWS_FILES)
 	  VIEWS_SDC=$(VIEWS_STEM)_$(VIEWS_MODEL_MODE).sdc VIEWS_LIBERTY=$(VIEWS_TESTS)/driver/driver.lib \
 	  VIEWS_WORK=$(VIEWS_TESTS)/driver $(VIEWS_OPENROAD) flow/views_liberty.tcl
 	test ! -e $(VIEWS_TESTS)/driver/driver.lib
-	@echo "views-tests: PASS, the views, their check, the pin order and the I/O paths rejected their bad inputs"
+	@echo "views-tests: PASS, the views, their check, the SDCs, the pin order and the I/O paths rejected their bad inputs"

@@ -6,33 +6,12 @@ set spef_file $::env(VIEWS_SPEF)
 set sdc_file $::env(VIEWS_SDC)
 set liberty_file $::env(VIEWS_LIBERTY)
 set work_dir $::env(VIEWS_WORK)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-
-# Name the kit's views of the corner. The SRAMs' fast view is at -55 C.
-switch $corner {
-  slow_1p08V_125C { set sram_corner slow_1p08V_125C }
-  typ_1p20V_25C { set sram_corner typ_1p20V_25C }
-  fast_1p32V_m40C { set sram_corner fast_1p32V_m55C }
-  default { utl::error FLW 960 "Unknown corner $corner." }
-}
 
 # Read this corner's views only, then the database
+source [file join [file dirname [info script]] read_corner.tcl]
 puts "views_liberty: $corner from $odb_file"
-read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-read_db $odb_file
+read_corner_views $corner $odb_file
 set block [ord::get_db_block]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isBlock]} {
-      set view $sram_lib/[$master getName]_$sram_corner.lib
-      if {![file exists $view]} {
-        utl::error FLW 961 "No $corner view of macro [$master getName] at $view."
-      }
-      read_liberty $view
-    }
-  }
-}
 
 # Read the extraction before and after the SDC, and check recovery,
 # removal and clock gates, as sign-off does. The SDC's port budgets ask

@@ -7,42 +7,18 @@ set spef_file $::env(IO_SPEF)
 set sdc_file $::env(IO_SDC)
 set groups $::env(IO_GROUPS)
 set out_file $::env(IO_OUT)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-
-# Name the kit's views of the corner. The SRAMs' fast view is at -55 C.
-switch $corner {
-  slow_1p08V_125C { set sram_corner slow_1p08V_125C }
-  typ_1p20V_25C { set sram_corner typ_1p20V_25C }
-  fast_1p32V_m40C { set sram_corner fast_1p32V_m55C }
-  default { utl::error FLW 970 "Unknown corner $corner." }
-}
 
 # Read this corner's views only, then the database
+source [file join [file dirname [info script]] .. flow read_corner.tcl]
 puts "io_paths: $mode $corner from $odb_file"
-read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-read_db $odb_file
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isBlock]} {
-      set view $sram_lib/[$master getName]_$sram_corner.lib
-      if {![file exists $view]} {
-        utl::error FLW 971 "No $corner view of macro [$master getName] at $view."
-      }
-      read_liberty $view
-    }
-  }
-}
+read_corner_views $corner $odb_file
 
-# Read the extraction before and after the SDC, and check recovery,
-# removal and clock gates, as sign-off does
+# Read the extraction and the written SDC, which propagates the clocks
+# itself, and check recovery, removal and clock gates, as sign-off does
 read_spef $spef_file
-set ::clock_tree_built 1
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-read_spef $spef_file
 
 # Find each group's worst setup and hold path
 set lines {}

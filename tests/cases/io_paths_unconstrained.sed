@@ -1,2 +1,2 @@
-# Outputs of the main clock left without an output delay
-/^set_output_delay {\*}\$main_clock /d
+# Spectrum outputs left without an output delay
+/^set_output_delay .*\[get_ports {\(spec_valid\|spec_power\[[0-9]*\]\|spec_bin\[[0-9]*\]\)}\]$/d

@@ -193,22 +193,30 @@ on the placed database, and the project's four-state and scan-flush checks
 with their bad-input tests. It took 1,118 s on 8 CPUs of this machine at
 commit 0e8c6d4.
 
-The full build and sign-off:
+The full build and sign-off of both revisions:
 
     make signoff
 
-It builds the block from RTL to GDS on 8 threads (`make synth place cts
-route final`), runs the timing ECO (`make eco-stage`, which first has the
-sign-off extract the routed base variant), runs the sign-off on the final
-layout with `--record`, and then the project's checks on the final layout
-with their bad-input tests. It fails if any step fails; the verdict is the
-sign-off's last line. It took 2 h 16 min on 8 threads in a clean clone of
-commit 95ff43c (`runs/clean_rebuilds.rst`).
+It builds the base revision from RTL to GDS on 8 threads (`make synth
+place cts route final`) and runs its timing ECO (`make eco-stage`, which
+first has the sign-off extract the routed base variant). Two chains then
+run side by side, each on CPUs of its own. The base revision's chain
+writes its pin order, runs the sign-off on its final layout with
+`--release`, the project's checks on that layout with their
+bad-input tests, and its views. The ECO revision's chain applies the ECO
+revision's stage to the base's final layout (`make eco-revision-stage`),
+writes its pin order, runs its sign-off with `--release`, the
+floorplan check in its mode, the project's checks on its final layout and
+its views. Last come the ECO's share of changed cells and the table of
+worst I/O paths of both revisions (`runs/io_paths.rst`). It fails if any
+step fails, and prints both sign-off verdicts at the end. Under the
+release bars, each run's main figures must lie within 2% of those committed
+in `runs/signoff.csv`.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make final`, `make eco-stage`, `make signoff-run`, `make checks-final`,
 `make views`, `make pin-order`, `make io-paths`, `make eco-revision`
-(the ECO revision's stage, sign-off and checks on the base's final layout),
+(the ECO revision's chain alone, on the base's final layout),
 `make power-sources` (regenerates the supply feed points from the final
 layout), `make cases` (regenerates `tests/cases` from the model),
 `make model-check` and `make bench-quick`.
