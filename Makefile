@@ -75,8 +75,8 @@ signoff-run:
 	  --out $(SIGNOFF_OUT) | tee $(SIGNOFF_LOGS)/signoff_proustite_cpe.log
 
 # ECO revision: its stage on the base's final layout, its pin order, its
-# sign-off run, the floorplan check in its mode, the checks of a final
-# layout and its views
+# sign-off run, the floorplan check in its mode with its bad input, the
+# checks of a final layout and its views
 signoff-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-revision-stage ECO_REVISION_THREADS=$(SIGNOFF_ECO_THREADS) \
@@ -85,17 +85,18 @@ signoff-eco:
 	  VIEWS_CPUS=$(SIGNOFF_ECO_CPUS) || status=1; \
 	$(MAKE) --no-print-directory eco-revision-signoff ECO_REVISION_THREADS=$(SIGNOFF_ECO_THREADS) \
 	  ECO_REVISION_CPUS=$(SIGNOFF_ECO_CPUS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-eco ECO_FLOORPLAN_ODB=$(ECO_REVISION_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory -k check-floorplan-eco test-floorplan-eco \
+	  ECO_FLOORPLAN_ODB=$(ECO_REVISION_RESULTS)/6_final.odb \
 	  ECO_REVISION_THREADS=$(SIGNOFF_ECO_THREADS) ECO_REVISION_CPUS=$(SIGNOFF_ECO_CPUS) || status=1; \
 	$(MAKE) --no-print-directory checks-final CHECKS_FINAL_RESULTS=$(ECO_REVISION_RESULTS) \
 	  CHECKS_BUILD=$(SIGNOFF_ECO_CHECKS) CHECKS_CPUS=$(SIGNOFF_ECO_CPUS) CHECKS_THREADS=$(SIGNOFF_ECO_THREADS) || status=1; \
 	$(MAKE) --no-print-directory views $(SIGNOFF_ECO_VIEWS) VIEWS_CPUS=$(SIGNOFF_ECO_CPUS) || status=1; \
 	exit $$status
 
-# Both revisions: the ECO's share of changed cells, and the worst I/O paths
-# of both final layouts side by side
+# Both revisions: the ECO's share of changed cells with its bad inputs, and
+# the worst I/O paths of both final layouts side by side
 signoff-both:
-	$(MAKE) --no-print-directory check-eco-share
+	$(MAKE) --no-print-directory check-eco-share test-eco-share
 	$(MAKE) --no-print-directory io-paths VIEWS_CPUS=$(SIGNOFF_CPUS) \
 	  IO_PATHS_REVISIONS="proustite_cpe=build/views/proustite_cpe proustite_cpe_eco=build/views/proustite_cpe_eco" \
 	  IO_PATHS_SOURCE="make signoff of commit $(SIGNOFF_COMMIT)"

@@ -159,3 +159,31 @@ first trial, names a cell that this run did not change. The list is empty
 since. DRC, LVS and the rest of the sign-off, the project's checks on the
 variant and the floorplan check in the revision's mode were not run on
 this trial.
+
+Full sign-off of the trial
+--------------------------
+
+The whole sign-off then ran on that trial's layout with the release bars
+(``signoff run signoff/proustite_cpe_eco.toml --release -j 8``, 20 min).
+Every check passed but one: the record check, since ``runs/signoff.csv``
+had no row of ``proustite_cpe_eco`` yet::
+
+  PASS  frozen       4 of 4 items passed, 276 s
+  PASS  drc          3 of 3 items passed, 1096 s
+  PASS  lvs          12 of 12 items passed, 1165 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for proustite_cpe_eco: run once with --record, and commit it
+  SIGNOFF FAIL proustite_cpe_eco (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+The frozen check passed with an empty ``except`` list, and counted 170
+cells added and none resized, removed or moved, with 278 nets rerouted.
+DRC had 0 markers and LVS compared 310,271 instances and 178 ports
+clean. The committed pin order of the revision equalled the one written
+from the layout (rebuilt). The release bars leave out the kit's extra DRC
+rules for a design of over 10,000 cells. The revision's row of
+``runs/signoff.csv`` comes from a run with ``--record`` on the same layout.
+
+The ECO stage of commit 995d240, whose reading, counting, legalization and
+writing moved into ``flow/eco_session.tcl``, wrote a database and SDC
+byte-identical to this trial's from the same start on 7 threads. The base
+ECO of that commit did the same against the rebuild's own on 8 threads.
