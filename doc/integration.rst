@@ -76,8 +76,10 @@ running.
 
 The block's clock insertion delay is planned at 3.0 ns or less at the slow
 corner, which the port budgets below assume. On the final layout of the
-clean rebuild of commit 95ff43c it is 1.132 to 2.487 ns for ``clk`` and
-0.356 to 1.153 ns for ``ring_clk`` at the slow corner.
+base revision of release 1.0 (commit d3e0e45) it is 1.132 to 2.487 ns for
+``clk`` and 0.356 to 1.153 ns for ``ring_clk`` at the slow corner. The ECO
+revision keeps the base's clock tree, and reads 1.133 to 2.486 ns for
+``clk``.
 
 Port budgets
 ------------
@@ -170,6 +172,11 @@ layer. The densest window of the block holds 38.09% (Metal4), well under
 the 75% maximum. Run the kit's density rules on the chip after its fill,
 since the chip's windows do not line up with the block's.
 
+The ECO revision's layout differs by its sample nets and buffers only. Its
+densities lie within 0.15 points of the base's (Metal3 20.91%, Metal5
+11.07%, from ``make check-density`` on its final layout in release 1.0),
+and no layer is over a maximum.
+
 Test
 ----
 
@@ -187,7 +194,7 @@ Hand-off views
 
 You integrate the block from the views that ``make views`` writes into
 ``build/views/REVISION/``, one folder for each revision (``proustite_cpe``
-and ``proustite_cpe_eco``). Every view of a folder comes from the same
+and ``proustite_cpe_eco``). ``make signoff`` writes both. Every view of a folder comes from the same
 revision: its final layout, sign-off's extraction of that layout and its
 mode SDCs. The defaults are the base revision's. For the ECO revision, give
 its layout, the ``parasitics`` folder of its sign-off run and the SDC
@@ -295,13 +302,13 @@ any ECO or new extraction. Clock insertion is in the models as the
 corner         ``clk`` insertion, min/max   ``ring_clk`` insertion,
                                             min/max
 ============== ============================ ============================
-slow           1.527 / 2.117 ns             0.752 / 0.984 ns
-typical        1.007 / 1.386 ns             0.505 / 0.665 ns
-fast           0.673 / 0.995 ns             0.365 / 0.482 ns
+slow           1.777 / 2.352 ns             0.663 / 0.801 ns
+typical        1.157 / 1.556 ns             0.475 / 0.565 ns
+fast           0.798 / 1.104 ns             0.358 / 0.425 ns
 ============== ============================ ============================
 
-These are the rising edges in the models of the clean rebuild of commit
-1415686. The models describe functional mode only. ``scan_en`` and
+These are the rising edges in the base revision's models of release 1.0.
+The ECO revision's models differ from them by less than 1 ps. The models describe functional mode only. ``scan_en`` and
 ``scan_mode`` are held low there, so the models have no arc on them or on
 ``scan_out``. Time scan shift at the chip from ``REVISION_shift.sdc`` with
 the netlist and the SPEF. ``VDD`` and ``VSS`` appear in the models as
@@ -322,6 +329,7 @@ any part of it fails:
   the block.
 * Each mode SDC times the layout as its source does (section Mode SDCs).
 
-On the clean rebuild of commit 1415686, ``make views`` took 2 min on one
-CPU, about 30 s of it for each model. ``make views-tests`` plants a faulty
+On the base of the clean rebuild of commit 95ff43c, ``make views`` took
+6 min on one CPU, about 30 s of it for each model and 4 min for the SDC
+check's eight sessions. ``make views-tests`` plants a faulty
 view, netlist, pin and SDC for each check and expects each to fail.

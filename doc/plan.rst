@@ -531,14 +531,18 @@ position                       centred in the strip, at least 20 um from
                                each end
 ============================== ============================================
 
-On the final layout of the clean rebuild of commit 1415686, the script that
+On the final layout of release 1.0 (commit d3e0e45), the script that
 moves them (``flow/eco_pins.tcl``) puts the pins from x 2,455.20 to
-2,697.12 um, about 41 um clear of row 4 and of the keep-out.
+2,697.12 um, about 41 um clear of row 4 and of the keep-out, as on every
+base since commit 1415686.
 
 The pin registers do not move. Each sample net runs south down the strip,
 east of row 4, to spine S2 and then west along S2 to its register, most of
 them at the west end of S2, about 3 mm in all. The ECO drives these nets
 with buffers and meets the tighter budgets by buffering and resizing only.
+In release 1.0 it put 170 ``sg13g2_buf_4`` along them
+(``doc/images/eco_sample_nets.png``) and 4 antenna diodes, and the sample inputs kept 0.695 ns
+of setup slack at slow/func.
 The clock tree, the SRAMs and every flop stay: no flop is added or removed,
 and no tree cell is added, removed, resized or moved. At most 3% of the
 base revision's instances, fill and tap cells aside, may be resized,

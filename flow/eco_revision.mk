@@ -130,3 +130,12 @@ eco-revision:
 	$(MAKE) --no-print-directory check-eco-share || status=1; \
 	if [ $$status -ne 0 ]; then echo "eco-revision: FAIL, see the steps above"; exit 1; fi; \
 	echo "eco-revision: every step ran, and the verdict is the sign-off run's last line"
+
+# Picture of the sample nets on the revision's final layout
+ECO_REVISION_IMAGE ?= $(ECO_REVISION_BUILD)/sample_nets.png
+
+.PHONY: eco-revision-image
+eco-revision-image:
+	mkdir -p $(dir $(ECO_REVISION_IMAGE))
+	STAGE_ODB=$(ECO_REVISION_RESULTS)/6_final.odb IMAGE_FILE=$(ECO_REVISION_IMAGE) QT_QPA_PLATFORM=offscreen \
+	  $(ECO_REVISION_OPENROAD) flow/eco_images.tcl

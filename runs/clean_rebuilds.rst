@@ -203,3 +203,75 @@ report (``clk`` 1.132 to 2.487 ns at slow), TopMetal2 and metal density
 passed, every bad-input test rejected its input, and the supply feed
 points matched the layout. ``make signoff`` ended at 13:46 with
 ``signoff: every step ran, and the verdict is the sign-off run's last line``.
+
+Commit d3e0e45, release 1.0
+---------------------------
+
+The first ``make signoff`` that builds both revisions, from 15:47 to 17:45
+on 2026-12-26. The base's build and timing ECO ran on 8 threads (CPUs 7
+to 14). Then the base revision's chain (sign-off with ``--release -j 8``,
+checks and views) ran on CPUs 7 to 14 beside the ECO revision's chain (its
+stage, sign-off with ``--release -j 7``, checks and views) on CPUs 0 to 6.
+
+======================================= ===================
+step                                    ended
+======================================= ===================
+placement with scan stitching           15:55
+clock tree                              15:59
+routing, fill, base variant's GDS       16:25
+sign-off extraction, timing ECO, GDS    16:44 (ECO 13.2 min)
+base sign-off run, ``--release``        17:06
+ECO revision's stage and GDS            17:06 (stage 15.7 min)
+ECO revision's sign-off, ``--release``  17:26
+checks, views, ECO share, I/O paths     17:45
+======================================= ===================
+
+Each stage's database up to routing had the checksum of the clean rebuild
+of commit 95ff43c, and the final databases of both revisions were
+byte-identical to that rebuild's and to the ECO revision's trial on it.
+The global route's database alone had another checksum, with the same
+log, and the detailed route that followed had the same one again. The
+sign-off's last lines::
+
+  SIGNOFF PASS proustite_cpe: 31 passed; not applicable: frozen, levels, faults
+  SIGNOFF PASS proustite_cpe_eco: 32 passed; not applicable: levels, faults
+
+Both runs applied the release bars, and their record checks (20 of 20
+items) found every main figure within 2% of ``runs/signoff.csv``. The
+committed pin order of each revision equalled the one written from its
+final layout (rebuilt). The ECO revision's frozen check counted 170 cells
+added and none resized, removed or moved, 0.28% of the base's 60,039
+placed cells (``eco_share.py``: PASS).
+
+=============== ============== ============== ============== ==============
+mode and corner base setup     base hold      ECO setup      ECO hold
+=============== ============== ============== ============== ==============
+func, slow      +0.255         +0.332         +0.255         +0.331
+func, typ       +2.495         +0.188         +2.059         +0.191
+func, fast      +3.450         +0.064         +2.825         +0.067
+shift, slow     +7.320         +0.332         +7.320         +0.331
+shift, typ      +8.407         +0.188         +8.407         +0.191
+shift, fast     +9.027         +0.064         +9.027         +0.067
+=============== ============== ============== ============== ==============
+
+The project's checks passed on both final layouts:
+
+=========================== ====================== ======================
+check                       base revision          ECO revision
+=========================== ====================== ======================
+four-state, final netlist   pass                   pass
+utilization                 51.49%                 51.53%
+scan flush                  4,678 flops, 8 chains  4,678 flops, 8 chains
+clock report, slow ``clk``  1.132 to 2.487 ns      1.133 to 2.486 ns
+TopMetal2 and keep-out      pass                   pass
+density, Metal5             11.06%                 11.07%
+floorplan                   (in CI)                north pins in order
+views and their SDC check   pass, 1.43 ps at most  pass, 0.67 ps at most
+=========================== ====================== ======================
+
+The four-state check on the RTL, the supply feed points and every
+bad-input test (the base's checks and views, the floorplan check in the
+ECO revision's mode, ``eco_share.py``) passed as well. ``make signoff``
+ended with ``signoff: every step ran, and the verdicts are the sign-off
+runs' last lines above``. The worst I/O paths of both final layouts are in
+``io_paths.rst``, written by this run.

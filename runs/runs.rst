@@ -303,3 +303,13 @@ standard cell area without the macros.
      - 0
      - 848,522
      - clean_rebuilds.rst
+   * - 2026-12-26
+     - RTL of the freeze, commit d3e0e45
+     - release 1.0: clean make signoff of both revisions (1 h 58 min on 15 CPUs); SIGNOFF PASS under the release bars for the base and the ECO revision (170 buffers added)
+     - 0.255
+     - 0.0
+     - 0.064
+     - 0
+     - 0
+     - 848,522 (ECO revision 851,012)
+     - clean_rebuilds.rst
