@@ -49,6 +49,13 @@ The variables are ``CHECKS_RESULTS``, ``CHECKS_PLACED_ODB``,
 ``CHECKS_CPUS`` (``0-3`` by default) with ``CHECKS_THREADS`` threads (4).
 The GDS check runs under ``$PYTHON_EXE``, which provides ``klayout.db``.
 
+``make signoff`` runs ``checks-final`` on the final layout of each
+revision: the base revision's into ``build/checks``, and the ECO
+revision's, with ``CHECKS_FINAL_RESULTS`` set to its variant ``eco``, into
+``build/checks-eco``. The ECO revision also gets the floorplan check in its
+mode (``check-floorplan-eco``) and the share of changed cells
+(``check-eco-share``), each with its bad-input test.
+
 Scan flush
 ----------
 
