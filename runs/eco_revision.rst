@@ -187,3 +187,17 @@ The ECO stage of commit 995d240, whose reading, counting, legalization and
 writing moved into ``flow/eco_session.tcl``, wrote a database and SDC
 byte-identical to this trial's from the same start on 7 threads. The base
 ECO of that commit did the same against the rebuild's own on 8 threads.
+
+Sign-off without the release bars
+---------------------------------
+
+The release bars leave out the kit's extra DRC rules for a design of over
+10,000 cells. The ECO revision's final layout, which release 1.0 wrote byte
+for byte as the trial's, was therefore signed off once more without them
+(``signoff run signoff/proustite_cpe_eco.toml -j 8``, 48 min). DRC ran 862
+rules in 2,975 s, the extra ones included, with 0 markers::
+
+  SIGNOFF PASS proustite_cpe_eco: 32 passed; not applicable: levels, faults
+
+The base revision's layout passed the same rules in the clean rebuild of
+commit 95ff43c (``clean_rebuilds.rst``).

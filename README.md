@@ -95,6 +95,7 @@ hold path of every port group in both revisions.
 | equivalence, crossings | clean | final netlist equal to the synthesized one and to the RTL; crossings pass | the same |
 | routing, antennas | clean | no overflow, 0 router and 0 antenna violations | 0 router and 0 antenna violations |
 | DRC, LVS | clean | DRC 0 markers, LVS clean | DRC 0 markers, LVS clean |
+| kit's extra DRC rules | clean (left out under the release bars for over 10,000 cells) | 0 markers of 862 rules (clean rebuild of commit 95ff43c, the same layout) | 0 markers of 862 rules (sign-off without the release bars on the same layout, `runs/eco_revision.rst`) |
 | scan | 8 chains, flushed on the final netlist | 8 chains, 4,678 flops flushed | 8 chains, 4,678 flops flushed |
 | four-state | no control output unknown after reset | none, on the RTL and on the final netlist | none on the final netlist |
 
