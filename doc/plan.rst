@@ -433,6 +433,58 @@ with the SRAM branches 0.3 ns earlier, which takes up part of the macros'
 at most 3.0 ns at the slow corner, and the tree is frozen after the base
 sign-off.
 
+Power
+-----
+
+The block draws its power at the workload's activity, which the workload
+run of the testbench gives: frames captured and transformed back to back,
+the FFT busy in 55% of the cycles, and the accumulator, peak search and
+stream in 7% to 16%. Release 1.0 (commit d3e0e45) drew 46.55 mW in its
+sign-off's power report:
+
+================ ======= ==================================================
+group            mW      content
+================ ======= ==================================================
+clock network    12.85   1,685 cells, 1,195 of them ``sg13g2_buf_16``
+flops            11.54   4,678 flops and 21 clock gates
+logic            7.42    the rest of the standard cells
+SRAMs            14.74   working banks 2.72 mW each, octant tables 0.49 to
+                         0.57, capture banks 0.41, accumulator banks 0.13 to
+                         0.18
+================ ======= ==================================================
+
+The next revision must draw at most 41.9 mW in the base revision and
+42.3 mW in the ECO revision, at least 10% less, with the same function,
+outline and timing targets.
+
+Clock tree buffers
+~~~~~~~~~~~~~~~~~~
+
+The tree builder takes the kit's largest buffer at every level unless it
+is given a list. Each level now gets the smallest buffer that keeps its
+slew well inside the 150 ps clock-pin limit at the typical corner, from
+the kit's Liberty tables at an input slew of 80 ps:
+
+=========== ================================ ==================== ===================
+level       load                             buffer               output slew,
+                                                                  typ / slow
+=========== ================================ ==================== ===================
+trunk, taps 700 to 1,000 um of wire          ``sg13g2_buf_16``    65 / 98 ps at 200 fF
+tree        up to 8 buffer inputs and 300 um ``sg13g2_buf_8``     55 / 83 ps at 80 fF
+            of wire, 80 fF
+leaf        8 clock pins (24 fF) and the     ``sg13g2_buf_4``     53 to 67 / 81 to
+            cluster's wire, 35 to 50 fF                           103 ps
+gated root  the tree below a clock gate      ``sg13g2_buf_8``     as the tree
+balance     one gate or root buffer          ``sg13g2_buf_2``     delay element
+=========== ================================ ==================== ===================
+
+A ``sg13g2_buf_4`` would reach 146 ps at the slow corner on a tree net, and
+a ``sg13g2_buf_2`` 111 ps at the typical corner on a leaf of 50 fF, too
+near the limit for the spread of cluster wires. The trunk and the splits
+of the tap nets keep ``sg13g2_buf_16``, since they drive the long wires of
+the trunk and of the gates placed in their registers' middle. Leaves keep
+8 sinks, the kit's fanout limit.
+
 Scan
 ----
 

@@ -70,6 +70,11 @@ export SKIP_BUFFER_REMOVAL = 1
 # these two as flags.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
+# The tree's buffers by level (specification, section Power)
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_8
+export CTS_TREE_BUF = sg13g2_buf_8
+export CTS_SINK_BUF = sg13g2_buf_4
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
 # Repair after the tree in our own hook, which reads the SDC again once the

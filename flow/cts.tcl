@@ -218,7 +218,11 @@ lappend tree_nets ring_clk
 
 # Hand the nets to the stock step, which reads CTS_ARGS after this hook.
 # The list keeps the trunk from being buffered again.
+# The buffers are the plan's (specification, section Power): the builder
+# otherwise takes the kit's largest buffer at every level.
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -tree_buf $::env(CTS_TREE_BUF) -sink_clustering_buffer $::env(CTS_SINK_BUF)]
 puts "Clock tree nets: $tree_nets"

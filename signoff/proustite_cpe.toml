@@ -13,6 +13,11 @@ synth = "build/orfs/results/ihp-sg13g2/proustite_cpe/base/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/proustite_cpe/$variant/6_final.odb"
 gds = "build/orfs/results/ihp-sg13g2/proustite_cpe/$variant/6_final.gds"
 
+# Power at the workload, at least 10 percent below release 1.0 (46.55 mW)
+[[goal]]
+figure = "power_mw"
+max = 41.9
+
 # Scan ports, timed in both modes against the clock of their chain
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

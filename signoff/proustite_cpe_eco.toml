@@ -23,6 +23,11 @@ reason = "the revision moves the sample pins north and tightens the sample and s
 # with its cause in a comment. Fill this list from the ECO's own run.
 except = []
 
+# Power at the workload, at least 10 percent below release 1.0 (47.0 mW)
+[[goal]]
+figure = "power_mw"
+max = 42.3
+
 # Scan ports, timed in both modes against the clock of their chain
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
