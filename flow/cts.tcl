@@ -3,6 +3,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Reach the loads that legalization moved away from their tie
+source [file dirname $::env(PRE_CTS_TCL)]/tie_reach.tcl
+
 # Tap points in um. The root sits at the clk pin in the south pocket and
 # drives a trunk up S1 to the foot of the east riser and up the riser to
 # the split point at the gap between rows 2 and 3. S1 and S2 share the

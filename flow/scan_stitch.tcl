@@ -288,3 +288,6 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 puts "Scan: buffered $buffered scan ports"
+
+# Share the tie cells among nearby loads
+source [file dirname $::env(POST_GLOBAL_PLACE_TCL)]/tie_share.tcl

@@ -23,20 +23,21 @@ CHECKS_EXPECT = scripts/expect_failure.sh
 .PHONY: test-x-after-reset test-scan-flush test-utilization test-clock-report test-no-topmetal2 test-density
 
 # Groups after global placement and on the final layout, and the bad-input tests
-checks-early: check-x-after-reset check-scan-flush check-utilization
+checks-early: check-x-after-reset check-scan-flush check-utilization check-ties
 	@echo "checks-early: PASS"
 
 checks-final:
 	@status=0; for check in check-x-after-reset check-x-after-reset-netlist check-utilization \
-	    check-scan-flush check-clock-report check-no-topmetal2 check-density; do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECKS_PLACED_ODB=$(CHECKS_FINAL_ODB) || status=1; \
+	    check-scan-flush check-clock-report check-no-topmetal2 check-density check-ties; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECKS_PLACED_ODB=$(CHECKS_FINAL_ODB) \
+	    TIES_BUILD=$(CHECKS_BUILD)/ties-final || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "checks-final: FAIL"; exit 1; fi; echo "checks-final: PASS"
 
 checks-tests: checks-tests-early test-clock-report test-power-sources
 	@echo "checks-tests: PASS, every check rejected its bad input"
 
-checks-tests-early: test-x-after-reset test-scan-flush test-utilization test-no-topmetal2 test-density
+checks-tests-early: test-x-after-reset test-scan-flush test-utilization test-no-topmetal2 test-density test-ties
 	@echo "checks-tests-early: PASS, the checks that run before the clock tree rejected their bad inputs"
 
 # Four-state simulation after reset
