@@ -9,13 +9,16 @@ all: place
 
 include model/model.mk
 include tb/tb.mk
+include tb/enable_activity.mk
+include tb/port_trace.mk
 include flow/flow.mk
 
 # Checks that CI runs on every landing
 SIGNOFF_CONFIG := signoff/proustite_cpe.toml
 
 .PHONY: ci ci-function ci-early
-ci: ci-function model-check ci-flow ci-early check-x-after-reset check-scan-flush checks-tests-early
+ci: ci-function port-trace-compare port-trace-test enable-activity enable-activity-test model-check ci-flow ci-early check-x-after-reset check-scan-flush \
+  check-ties checks-tests-early
 	@echo "ci: every stage passed"
 
 ci-function:
@@ -24,6 +27,7 @@ ci-function:
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early
 include scripts/checks.mk
+include scripts/ties.mk
 include flow/eco_revision.mk
 include flow/views.mk
 

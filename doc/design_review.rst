@@ -149,3 +149,131 @@ lists them), and model checks by their ``make model-check`` names.
        clock pin at the end of a long wire a buffer of its own (over
        150 ps at the slow corner), and the sign-off's typical-corner check
        then read 104.2 ps at worst against 150.
+
+Power plan
+----------
+
+The specification's section Power was read, before its RTL changes were
+committed, by a reader who had only the requirements and that section.
+The cases P1 to P14 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A gate's enable names an event one SRAM latency or one stage away
+       from the edge that loads its registers: the last capture read of
+       pass 1, the first bank write of a pass or the last products of a
+       pass are lost or repeated.
+     - high
+     - A gate's enable is the OR of its registers' own load conditions in
+       the cycle in which each loads; each register keeps its condition
+       inside.
+     - ``make port-trace-compare``: every output of all 12 bench runs, at
+       every change and clock edge, equal to release 1.0's
+   * - P2
+     - A valid bit, a one-cycle pulse, a handshake request or a counter
+       behind a gate loses the edge that clears, toggles or counts it.
+     - high
+     - Valid bits, pulses, counters, handshake toggles and synchronisers
+       stay on the free clock.
+     - ``make port-trace-compare``; bench ``workload``, ``registers`` and
+       ``reset_sweep``
+   * - P3
+     - "Measurement 2" read from 1 would stop the x^4 stages in the x^2
+       measurement; samples frozen in stages 4 to 6 at a measurement change
+       could come out later; the twiddle product could be needed in pass 6.
+     - high
+     - The x^4 gate is named by its nonlinearity. Its stages' valid bits
+       run on the free clock, so frozen data is never valid. Pass 6
+       bypasses the multipliers.
+     - ``make port-trace-compare`` over the ``workload`` (three
+       measurements) and ``bpsk``, ``qpsk`` and ``tones`` runs
+   * - P4
+     - The kept load conditions add a multiplexer in front of every flop
+       that loaded in every cycle, on the twiddle multiply that sets the
+       worst setup path.
+     - medium
+     - Judged at placement and on the routed database before release.
+     - ``runs/power_recovery.rst``: setup slack at slow/func of each stage
+   * - P5
+     - The status gate's domain, its 88-bit compare against 84 flops, and
+       enable terms from the ring domain.
+     - medium
+     - The status gate clocks the ``clk`` half's copy of the status; every
+       enable term is a ``clk`` register, ring commands entering after
+       their synchronised toggle. The sign-off times every enable as a
+       gating check, setup and hold, in both modes at every corner.
+     - the sign-off's ``slack`` and ``crossings`` checks
+   * - P6
+     - A new gate without a test enable stops its chain in shift.
+     - medium
+     - ``cpe_clock_gate`` drives every gate's test enable from
+       ``scan_mode``, clones included.
+     - ``make check-scan-flush`` on the final netlist
+   * - P7
+     - A resetless flop that feeds an enable leaves the gated clock unknown
+       after reset.
+     - medium
+     - Every flop that feeds an enable has a reset.
+     - ``make check-x-after-reset`` on the RTL and
+       ``check-x-after-reset-netlist`` on the final netlist
+   * - P8
+     - Buffers chosen at the typical corner from driver slews miss the far
+       end of long nets and the SRAM and gate clock pins.
+     - medium
+     - Each level's slow-corner slew is given too, and the tree is judged at
+       every pin.
+     - ``make check-clock-report``: every clock-tree pin at all three
+       corners in both modes
+   * - P9
+     - The new tree changes the insertion delay that the port budgets
+       assume.
+     - medium
+     - Insertion is held at 3.0 ns at the slow corner and reported per
+       revision.
+     - ``make check-clock-report`` and the sign-off's port-budget checks
+       of both revisions
+   * - P10
+     - A gate whose registers spread across SRAM strips gets a gated root
+       net far beyond 300 um.
+     - medium
+     - Gates are cloned per region of the tree and placed in their
+       registers' middle; the builder buffers every 300 um.
+     - the sign-off's electrical check and ``make check-clock-report``
+   * - P11
+     - The power figure's corner, activity and baseline are not stated, so
+       the saving could be measured on another basis.
+     - medium
+     - Power is the sign-off's ``power_mw``: typical corner, extracted
+       parasitics, activity of the workload run on the final netlist, for
+       both releases. The ECO revision's baseline is its release 1.0
+       sign-off, 47.0 mW.
+     - the sign-off's ``power`` check and its goals
+   * - P12
+     - Hold multiplexers, fewer ties and smaller buffers move the
+       utilization and the ECO's cell budget.
+     - low
+     - Utilization and the ECO's share are measured again on the new base.
+     - ``make check-utilization``; the sign-off's ``frozen`` check of the
+       ECO revision
+   * - P13
+     - The tie rule holds at global placement only; later moves stretch
+       tie nets.
+     - low
+     - Loads that legalization moves beyond 45 um get a tie of their own
+       before the tree, and the rule is checked on the final layout.
+     - ``make check-ties`` after global placement and on the final layout;
+       ``make test-ties``
+   * - P14
+     - Registers that now hold could change what a port shows outside its
+       valid.
+     - low
+     - The port records cover every output in every cycle, valid or not.
+     - ``make port-trace-compare``

@@ -485,6 +485,93 @@ of the tap nets keep ``sg13g2_buf_16``, since they drive the long wires of
 the trunk and of the gates placed in their registers' middle. Leaves keep
 8 sinks, the kit's fanout limit.
 
+Clock gating by register group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 an ungated flop drew 3 to 4 uW and a gated one 0.7 to
+0.8 uW, and a stopped gate also stops its part of the tree. Every group
+that holds its value for long stretches of the workload therefore gets a
+gate of its own, on the free ``clk`` and never behind another gate. The
+rules are:
+
+* A gate's enable is the OR of the load conditions of all its registers,
+  taken in the cycle in which each register loads, so no edge that a
+  register needs is removed. Every register keeps its own load condition
+  inside, so it holds in every cycle in which it is read whatever the gate
+  does.
+* Valid bits, one-cycle pulses (``est_valid``, ``run_start``,
+  ``table_write``), counters, handshake toggles and synchronisers stay on
+  the free clock, so every clear, count and toggle keeps its edge.
+* Every enable term is a ``clk`` register or a short cone of them; ring
+  commands enter only after their synchronised toggle. The flops that feed
+  an enable have resets.
+* ``cpe_clock_gate`` drives the gate's test enable from ``scan_mode``, so
+  every gate, clones included, is transparent in scan.
+* Registers that loaded in every cycle now load only while valid data is
+  in them. Every port still shows the value of release 1.0 in every cycle,
+  outside its valid too.
+
+=================================== ======= ========= ==================================
+gate                                flops   workload  enable
+                                            duty
+=================================== ======= ========= ==================================
+``u_sequencer.u_sequencer_gate``    297     0.5%      a start, a table write, an analysis
+                                                      start, a peak result or a due
+                                                      estimate
+``u_ring_sync.u_status_gate``       84      2.4%      a status transfer starts (``clk``
+                                                      half)
+``u_nonlinearity.u_second_order_``  130     36.0%     a sample at the input or in stages
+``gate``                                              1 and 2
+``u_nonlinearity.u_fourth_order_``  180     12.0%     in the x^4 measurement, a sample
+``gate``                                              in stages 3 to 5
+``u_capture.u_capture_write_gate``  32      36.0%     a result for the capture banks
+``u_capture.u_capture_read_gate``   128     9.0%      a capture bank read in flight
+``u_twiddle1`` to ``3``             236 to  45.8%     a twiddle, angle or stage valid,
+``.u_product_gate``                 246               or a table load
+``u_crossbar.u_bank_read_gate``     158     45.1%     a bank read or its data in flight
+``u_crossbar.u_bank_write_gate``    158     45.0%     a bank write issued
+``u_crossbar.u_capture_leg_gate``   256     9.1%      pass 1
+=================================== ======= ========= ==================================
+
+Each enable is ANDed with its unit's group enable where the unit has one.
+The duties are the share of the workload run's 102,423 cycles after reset
+in which each enable is high, as ``make enable-activity`` measures them.
+The older gates keep theirs: capture 64.7%, the FFT units 55.5%, the
+working banks 54.3%, the octant tables 39.5%, the capture banks 45.0%,
+peak search 12.4%, the accumulator lanes 9.1% and the stream 8.0%. With
+the 12 new gates the block has 33 before cloning.
+
+The product registers of the twiddle units are not used in pass 6, where
+the multipliers are bypassed, nor between passes. The butterfly's pass
+maximum still takes the held product in pass 6, but no pass uses that
+maximum and the next frame's start clears it. The x^4 half of the
+nonlinearity serves the x^4 measurement alone, since the other
+measurements take the result of stage 3. The butterfly stays on the FFT
+group's gate, because it works in every pass and only the gaps between
+passes would be saved.
+
+The status gate's enable includes the comparison of the 88-bit status
+with the copy last sent. The gate's clock arrives about 1 ns before its
+registers' at the slow corner, and the sign-off times every enable as a
+clock-gating check, setup and hold, in both modes at every corner. A gate
+whose registers lie in more than one region of the tree is cloned per
+region, as before (section Clock tree).
+
+The port records of all 12 bench runs, every output at every change and
+every clock edge, equal those of release 1.0 (``make port-trace-compare``).
+
+Tie cells
+~~~~~~~~~
+
+Each constant pin of release 1.0 had a tie cell of its own, 6,532 in all,
+mostly the resets of flops that have none. After global placement each
+tie cell is shared by at most 8 loads within 25 um of it. The kit's fanout
+limit of 8 binds a tie's output too, while 8 inputs and their wire stay
+far below its load limit. The distance keeps the added wire short and each
+SRAM pin within reach of its tie for the antenna rule, and at 50 um only
+280 more tie cells would go for 1.7 times the wire. On the release 1.0
+placement the rule left 1,173 tie cells.
+
 Scan
 ----
 

@@ -53,7 +53,7 @@ puts "clock_power: $annotated pins annotated from the workload, $missing not in 
 # Sort the clock network's cells by level
 proc clock_level {name cell} {
   foreach {pattern level} {
-    clk_root* trunk clk_trunk* trunk clk_split_net* split clk_split* trunk clk_s1* trunk clk_s2* trunk
+    clk_root* trunk clk_trunk* trunk clk_split* trunk clk_s1* trunk clk_s2* trunk
     clk_west* trunk clk_balance* balance eco_clock_balance* balance clk_sram* sram clk_sink* sink
     clkload* dummy clkbuf_leaf_* leaf clkbuf_* tree
   } {
@@ -67,7 +67,7 @@ proc clock_level {name cell} {
   return ""
 }
 
-set levels {trunk gate split balance tree leaf dummy sink sram}
+set levels {trunk gate balance tree leaf dummy sink sram}
 foreach level $levels {
   set power($level) 0.0
   set count($level) 0

@@ -34,6 +34,9 @@ module cpe_capture (
   logic        group_clk;
   logic        bank_clock_enable;
   logic        bank_clk;
+  logic        write_clock_enable;
+  logic        write_data_clk;
+  logic        read_data_clk;
 
   // Pin registers
   logic        pin_valid;
@@ -157,8 +160,11 @@ module cpe_capture (
   // Feed the nonlinearity. Its measurement changes only at a release, when the
   // pipeline is empty, so the measurement is not carried with the samples.
   cpe_nonlinearity u_nonlinearity (
-    .clk          (group_clk),
+    .clk          (clk),
+    .gated_clk    (group_clk),
     .clk_reset_n  (clk_reset_n),
+    .scan_mode    (scan_mode),
+    .group_enable (group_clock_enable),
     .measurement  (frame_measurement),
     .sample_valid (accept),
     .sample_i     (pin_i),
@@ -168,8 +174,19 @@ module cpe_capture (
   );
 
   // Register the bank write
-  always_ff @(posedge group_clk) begin
-    write_data <= result;
+  assign write_clock_enable = group_clock_enable & result_valid;
+
+  cpe_clock_gate u_capture_write_gate (
+    .clk       (clk),
+    .enable    (write_clock_enable),
+    .scan_mode (scan_mode),
+    .gated_clk (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    if (result_valid) begin
+      write_data <= result;
+    end
   end
 
   always_ff @(posedge group_clk or negedge clk_reset_n) begin
@@ -258,12 +275,21 @@ module cpe_capture (
     .read_data  (bank_read_data3)
   );
 
-  // Register read data beside the macros
-  always_ff @(posedge group_clk) begin
-    capture_read_data0 <= bank_read_data0;
-    capture_read_data1 <= bank_read_data1;
-    capture_read_data2 <= bank_read_data2;
-    capture_read_data3 <= bank_read_data3;
+  // Register read data beside the macros, only as a pass-1 read returns
+  cpe_clock_gate u_capture_read_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_mode (scan_mode),
+    .gated_clk (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (read_pending) begin
+      capture_read_data0 <= bank_read_data0;
+      capture_read_data1 <= bank_read_data1;
+      capture_read_data2 <= bank_read_data2;
+      capture_read_data3 <= bank_read_data3;
+    end
   end
 
   // Check the single-port banks and their clock gate. Each check fires only on a

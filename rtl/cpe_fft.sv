@@ -191,8 +191,11 @@ module cpe_fft (
   );
 
   cpe_bank_crossbar u_crossbar (
-    .clk                (crossbar_clk),
+    .clk                (clk),
+    .gated_clk          (crossbar_clk),
     .clk_reset_n        (clk_reset_n),
+    .scan_mode          (scan_mode),
+    .group_enable       (group_enable),
     .read_valid         (read_valid),
     .read_rotation      (read_rotation),
     .read_address       (read_address),
@@ -235,8 +238,11 @@ module cpe_fft (
   cpe_twiddle #(
     .LEG (1)
   ) u_twiddle1 (
-    .clk               (twiddle1_clk),
+    .clk               (clk),
+    .gated_clk         (twiddle1_clk),
     .clk_reset_n       (clk_reset_n),
+    .scan_mode         (scan_mode),
+    .group_enable      (group_enable),
     .twiddle_valid     (twiddle_valid),
     .twiddle_base      (twiddle_base),
     .table_load        (table_load),
@@ -252,8 +258,11 @@ module cpe_fft (
   cpe_twiddle #(
     .LEG (2)
   ) u_twiddle2 (
-    .clk               (twiddle2_clk),
+    .clk               (clk),
+    .gated_clk         (twiddle2_clk),
     .clk_reset_n       (clk_reset_n),
+    .scan_mode         (scan_mode),
+    .group_enable      (group_enable),
     .twiddle_valid     (twiddle_valid),
     .twiddle_base      (twiddle_base),
     .table_load        (table_load),
@@ -269,8 +278,11 @@ module cpe_fft (
   cpe_twiddle #(
     .LEG (3)
   ) u_twiddle3 (
-    .clk               (twiddle3_clk),
+    .clk               (clk),
+    .gated_clk         (twiddle3_clk),
     .clk_reset_n       (clk_reset_n),
+    .scan_mode         (scan_mode),
+    .group_enable      (group_enable),
     .twiddle_valid     (twiddle_valid),
     .twiddle_base      (twiddle_base),
     .table_load        (table_load),

@@ -2,7 +2,10 @@
 
 module cpe_nonlinearity (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        clk_reset_n,
+  input  logic        scan_mode,
+  input  logic        group_enable,
   input  logic [1:0]  measurement,
   input  logic        sample_valid,
   input  logic [11:0] sample_i,
@@ -55,26 +58,53 @@ module cpe_nonlinearity (
   logic signed [19:0] fourth_imaginary_shifted;
   logic signed [15:0] fourth_real;
   logic signed [15:0] fourth_imaginary;
+  logic               second_enable;
+  logic               second_clk;
+  logic               fourth_enable;
+  logic               fourth_clk;
 
   assign power_mode = measurement == 2'd0;
   assign fourth_mode = measurement == 2'd2;
+
+  // Clock each datapath half only while a sample is in it. The x^4 half runs
+  // in measurement 2 alone, as the other measurements take stage 3.
+  assign second_enable = group_enable & (sample_valid | valid1 | valid2);
+  assign fourth_enable = group_enable & fourth_mode & (valid3 | valid4 | valid5);
+
+  cpe_clock_gate u_second_order_gate (
+    .clk       (clk),
+    .enable    (second_enable),
+    .scan_mode (scan_mode),
+    .gated_clk (second_clk)
+  );
+
+  cpe_clock_gate u_fourth_order_gate (
+    .clk       (clk),
+    .enable    (fourth_enable),
+    .scan_mode (scan_mode),
+    .gated_clk (fourth_clk)
+  );
 
   // Form I*I - Q*Q as (I+Q)(I-Q) and I*I + Q*Q as (I+Q)(I+Q) - 2IQ. This saves a
   // multiplier and stays exact.
   assign sample_sum = $signed(sample_i) + $signed(sample_q);
   assign sample_difference = power_mode ? sample_sum : $signed(sample_i) - $signed(sample_q);
 
-  always_ff @(posedge clk) begin
-    sum1 <= sample_sum;
-    difference1 <= sample_difference;
-    in_phase1 <= sample_i;
-    quadrature1 <= sample_q;
+  always_ff @(posedge second_clk) begin
+    if (sample_valid) begin
+      sum1 <= sample_sum;
+      difference1 <= sample_difference;
+      in_phase1 <= sample_i;
+      quadrature1 <= sample_q;
+    end
   end
 
   // Multiply
-  always_ff @(posedge clk) begin
-    square_product2 <= sum1 * difference1;
-    cross_product2 <= in_phase1 * quadrature1;
+  always_ff @(posedge second_clk) begin
+    if (valid1) begin
+      square_product2 <= sum1 * difference1;
+      cross_product2 <= in_phase1 * quadrature1;
+    end
   end
 
   // Combine, round by 8 and saturate
@@ -85,26 +115,32 @@ module cpe_nonlinearity (
   assign second_real = saturate18(second_real_shifted);
   assign second_imaginary = power_mode ? 16'sd0 : saturate18(second_imaginary_shifted);
 
-  always_ff @(posedge clk) begin
-    real3 <= second_real;
-    imaginary3 <= second_imaginary;
+  always_ff @(posedge second_clk) begin
+    if (valid2) begin
+      real3 <= second_real;
+      imaginary3 <= second_imaginary;
+    end
   end
 
   // Pre-add for a*a - b*b as (a+b)(a-b)
-  always_ff @(posedge clk) begin
-    sum4 <= real3 + imaginary3;
-    difference4 <= real3 - imaginary3;
-    real4 <= real3;
-    imaginary4 <= imaginary3;
+  always_ff @(posedge fourth_clk) begin
+    if (valid3 && fourth_mode) begin
+      sum4 <= real3 + imaginary3;
+      difference4 <= real3 - imaginary3;
+      real4 <= real3;
+      imaginary4 <= imaginary3;
+    end
   end
 
   // Multiply by the byte halves of the second operand. The halves are joined in
   // the next stage, so no 17x17 array has to fit one cycle.
-  always_ff @(posedge clk) begin
-    square_high5 <= sum4 * $signed(difference4[16:8]);
-    square_low5 <= sum4 * $signed({1'b0, difference4[7:0]});
-    cross_high5 <= real4 * $signed(imaginary4[15:8]);
-    cross_low5 <= real4 * $signed({1'b0, imaginary4[7:0]});
+  always_ff @(posedge fourth_clk) begin
+    if (valid4 && fourth_mode) begin
+      square_high5 <= sum4 * $signed(difference4[16:8]);
+      square_low5 <= sum4 * $signed({1'b0, difference4[7:0]});
+      cross_high5 <= real4 * $signed(imaginary4[15:8]);
+      cross_low5 <= real4 * $signed({1'b0, imaginary4[7:0]});
+    end
   end
 
   // Join the halves, round by 14 and saturate
@@ -113,13 +149,15 @@ module cpe_nonlinearity (
   assign fourth_real = saturate20(fourth_real_shifted);
   assign fourth_imaginary = saturate20(fourth_imaginary_shifted);
 
-  always_ff @(posedge clk) begin
-    real6 <= fourth_real;
-    imaginary6 <= fourth_imaginary;
+  always_ff @(posedge fourth_clk) begin
+    if (valid5 && fourth_mode) begin
+      real6 <= fourth_real;
+      imaginary6 <= fourth_imaginary;
+    end
   end
 
   // Track valid samples
-  always_ff @(posedge clk or negedge clk_reset_n) begin
+  always_ff @(posedge gated_clk or negedge clk_reset_n) begin
     if (!clk_reset_n) begin
       valid1 <= 1'b0;
       valid2 <= 1'b0;

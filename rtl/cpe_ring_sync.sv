@@ -7,6 +7,7 @@ module cpe_ring_sync (
   input  logic         ring_reset_n,
   input  logic         rst_n,
   input  logic         ring_rst_n,
+  input  logic         scan_mode,
   input  logic         command_launch,
   input  logic [1:0]   command_kind,
   input  logic [116:0] ring_command_config,
@@ -55,6 +56,7 @@ module cpe_ring_sync (
   logic         status_send;
   logic         resend;
   logic [87:0]  status_sent;
+  logic         status_clk;
 
   // Synchronise into ring_clk.
   // The pin synchroniser has no reset so that it keeps watching rst_n during a ring reset.
@@ -254,7 +256,15 @@ module cpe_ring_sync (
   // Send the status when it changes, and again after every crossing reset
   assign status_send = clock_alive && !clock_clear && status_request == status_acknowledge_seen && (resend || status_bundle != status_sent);
 
-  always_ff @(posedge clk) begin
+  // Clock the held status only as it is sent
+  cpe_clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (status_send),
+    .scan_mode (scan_mode),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (status_send) begin
       status_sent <= status_bundle;
     end

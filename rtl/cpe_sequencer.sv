@@ -3,6 +3,7 @@
 module cpe_sequencer (
   input  logic         clk,
   input  logic         clk_reset_n,
+  input  logic         scan_mode,
   input  logic         command_start,
   input  logic         command_table_write,
   input  logic [116:0] command_config,
@@ -81,9 +82,21 @@ module cpe_sequencer (
   logic [17:0] offset_rounded;
   logic [1:0]  order;
   logic [17:0] offset_field;
+  logic        event_enable;
+  logic        event_clk;
 
   assign running = state == StateRunning;
   assign accept_start = command_start & ~running;
+
+  // Clock the run registers only at run events
+  assign event_enable = command_start | command_table_write | analysis_start | peak_done | estimate_due;
+
+  cpe_clock_gate u_sequencer_gate (
+    .clk       (clk),
+    .enable    (event_enable),
+    .scan_mode (scan_mode),
+    .gated_clk (event_clk)
+  );
 
   // Find ceil(log2 N) as the bit length of N - 1
   always_comb begin
@@ -99,6 +112,13 @@ module cpe_sequencer (
   always_ff @(posedge clk or negedge clk_reset_n) begin
     if (!clk_reset_n) begin
       run_start <= 1'b0;
+    end else begin
+      run_start <= accept_start;
+    end
+  end
+
+  always_ff @(posedge event_clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
       run_toggle <= 1'b0;
       frames_minus_one <= 10'd0;
       frames_log2 <= 4'd0;
@@ -107,23 +127,20 @@ module cpe_sequencer (
       order2_threshold <= 16'd0;
       order4_threshold <= 16'd0;
       stream_enable <= 3'd0;
-    end else begin
-      run_start <= accept_start;
-      if (accept_start) begin
-        run_toggle <= ~run_toggle;
-        frames_minus_one <= command_config[9:0];
-        frames_log2 <= config_frames_log2;
-        order2_window <= command_config[57:34];
-        order4_window <= command_config[81:58];
-        order2_threshold <= command_config[97:82];
-        order4_threshold <= command_config[113:98];
-        stream_enable <= command_config[116:114];
-      end
+    end else if (accept_start) begin
+      run_toggle <= ~run_toggle;
+      frames_minus_one <= command_config[9:0];
+      frames_log2 <= config_frames_log2;
+      order2_window <= command_config[57:34];
+      order4_window <= command_config[81:58];
+      order2_threshold <= command_config[97:82];
+      order4_threshold <= command_config[113:98];
+      stream_enable <= command_config[116:114];
     end
   end
 
   // Flag commands that arrive during a run
-  always_ff @(posedge clk or negedge clk_reset_n) begin
+  always_ff @(posedge event_clk or negedge clk_reset_n) begin
     if (!clk_reset_n) begin
       start_during_run <= 1'b0;
       table_during_run <= 1'b0;
@@ -144,14 +161,18 @@ module cpe_sequencer (
   always_ff @(posedge clk or negedge clk_reset_n) begin
     if (!clk_reset_n) begin
       table_write <= 1'b0;
-      table_address <= 9'd0;
-      table_data <= 32'd0;
     end else begin
       table_write <= command_table_write & ~running;
-      if (command_table_write && !running) begin
-        table_address <= command_table_address;
-        table_data <= command_table_data;
-      end
+    end
+  end
+
+  always_ff @(posedge event_clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
+      table_address <= 9'd0;
+      table_data <= 32'd0;
+    end else if (command_table_write && !running) begin
+      table_address <= command_table_address;
+      table_data <= command_table_data;
     end
   end
 
@@ -200,7 +221,7 @@ module cpe_sequencer (
   end
 
   // Step the window and threshold as each peak search starts
-  always_ff @(posedge clk or negedge clk_reset_n) begin
+  always_ff @(posedge event_clk or negedge clk_reset_n) begin
     if (!clk_reset_n) begin
       peak_window_start <= 12'd0;
       peak_window_length_minus_one <= 12'd0;
@@ -226,7 +247,7 @@ module cpe_sequencer (
   assign offset_rounded = 18'(($signed(offset_operand) + 19'sd1) >>> 1);
 
   // Keep the results of each peak search
-  always_ff @(posedge clk or negedge clk_reset_n) begin
+  always_ff @(posedge event_clk or negedge clk_reset_n) begin
     if (!clk_reset_n) begin
       rate_line <= 18'd0;
       carrier_offset <= 18'd0;
@@ -270,21 +291,25 @@ module cpe_sequencer (
   // Issue the estimate a cycle after the run ends, once the last results are stored
   always_ff @(posedge clk or negedge clk_reset_n) begin
     if (!clk_reset_n) begin
-      state <= StateIdle;
       estimate_due <= 1'b0;
       est_valid <= 1'b0;
-      est_data <= 64'd0;
-      estimate_count <= 13'd0;
     end else begin
       estimate_due <= running & run_end;
       est_valid <= estimate_due;
-      if (accept_start) begin
-        state <= StateRunning;
-      end else if (estimate_due) begin
-        state <= StateDone;
-        est_data <= {estimate_count, frames_minus_one, order4_pass, order2_pass, run_saturated, order, offset_field, rate_line};
-        estimate_count <= estimate_count + 13'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge event_clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
+      state <= StateIdle;
+      est_data <= 64'd0;
+      estimate_count <= 13'd0;
+    end else if (accept_start) begin
+      state <= StateRunning;
+    end else if (estimate_due) begin
+      state <= StateDone;
+      est_data <= {estimate_count, frames_minus_one, order4_pass, order2_pass, run_saturated, order, offset_field, rate_line};
+      estimate_count <= estimate_count + 13'd1;
     end
   end
 

@@ -4,7 +4,10 @@ module cpe_twiddle #(
   parameter int LEG = 1
 ) (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        clk_reset_n,
+  input  logic        scan_mode,
+  input  logic        group_enable,
 
   input  logic        twiddle_valid,
   input  logic [9:0]  twiddle_base,
@@ -51,6 +54,9 @@ module cpe_twiddle #(
   logic [16:0][31:0]  rows_im;
   logic [1:0][31:0]   partial_re;
   logic [1:0][31:0]   partial_im;
+  logic [6:2]         stage_valid;
+  logic               product_enable;
+  logic               product_clk;
 
   // Radix-4 Booth digit {neg, two, one} of three multiplier bits
   function automatic logic [2:0] booth_digit(input logic [2:0] bits);
@@ -124,17 +130,35 @@ module cpe_twiddle #(
     return level6;
   endfunction
 
-  // Angle index m * k * 4^(p-1) mod 4096
-  always_ff @(posedge clk or negedge clk_reset_n) begin
+  // Carry each twiddle's token down the product pipeline
+  always_ff @(posedge gated_clk or negedge clk_reset_n) begin
     if (!clk_reset_n) begin
       angle_valid <= 1'b0;
+      stage_valid <= '0;
     end else begin
       angle_valid <= twiddle_valid;
+      stage_valid <= {stage_valid[5:2], angle_valid};
     end
   end
 
-  always_ff @(posedge clk) begin
-    angle <= 12'(LEG) * {2'b0, twiddle_base};
+  // Clock the product pipeline only while a token or a table load is in it.
+  // Pass 6 and the gaps between passes issue no token. The butterfly's pass
+  // maximum still takes the held product in pass 6, but no pass uses that
+  // maximum, and frame_start clears it.
+  assign product_enable = group_enable & (twiddle_valid | angle_valid | (|stage_valid) | table_load);
+
+  cpe_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (product_enable),
+    .scan_mode (scan_mode),
+    .gated_clk (product_clk)
+  );
+
+  // Angle index m * k * 4^(p-1) mod 4096
+  always_ff @(posedge product_clk) begin
+    if (twiddle_valid) begin
+      angle <= 12'(LEG) * {2'b0, twiddle_base};
+    end
   end
 
   // Fold into the first octant
@@ -144,7 +168,7 @@ module cpe_twiddle #(
   assign remainder = angle[8:0];
   assign on_axis = remainder == 9'd0;
 
-  always_ff @(posedge clk or negedge clk_reset_n) begin
+  always_ff @(posedge gated_clk or negedge clk_reset_n) begin
     if (!clk_reset_n) begin
       table_enable <= 1'b0;
       table_write <= 1'b0;
@@ -154,26 +178,30 @@ module cpe_twiddle #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (table_load) begin
       table_pin_address <= table_address;
-    end else if (octant[0]) begin
-      table_pin_address <= 9'd0 - remainder;
-    end else begin
-      table_pin_address <= remainder;
+    end else if (angle_valid) begin
+      table_pin_address <= octant[0] ? 9'd0 - remainder : remainder;
     end
   end
 
   // Carry swap, cosine sign, sine sign, unit and quarter over the table read
-  always_ff @(posedge clk) begin
-    fold_flags[0] <= {octant[0] ^ octant[1],
-                      octant[2] ^ octant[1],
-                      octant[2],
-                      on_axis & ~octant[0],
-                      on_axis & octant[0]};
-    fold_flags[1] <= fold_flags[0];
-    fold_flags[2] <= fold_flags[1];
-    table_data <= table_read_data;
+  always_ff @(posedge product_clk) begin
+    if (angle_valid) begin
+      fold_flags[0] <= {octant[0] ^ octant[1],
+                        octant[2] ^ octant[1],
+                        octant[2],
+                        on_axis & ~octant[0],
+                        on_axis & octant[0]};
+    end
+    if (stage_valid[2]) begin
+      fold_flags[1] <= fold_flags[0];
+    end
+    if (stage_valid[3]) begin
+      fold_flags[2] <= fold_flags[1];
+      table_data <= table_read_data;
+    end
   end
 
   // Select cosine and sine
@@ -195,11 +223,13 @@ module cpe_twiddle #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    cosine_magnitude <= swap ? sine_table : cosine_table;
-    sine_magnitude <= swap ? cosine_table : sine_table;
-    cosine_negative <= fold_flags[2][3];
-    sine_negative <= fold_flags[2][2];
+  always_ff @(posedge product_clk) begin
+    if (stage_valid[4]) begin
+      cosine_magnitude <= swap ? sine_table : cosine_table;
+      sine_magnitude <= swap ? cosine_table : sine_table;
+      cosine_negative <= fold_flags[2][3];
+      sine_negative <= fold_flags[2][2];
+    end
   end
 
   // Recode the magnitudes
@@ -257,9 +287,11 @@ module cpe_twiddle #(
   end
 
   // Reduce to two rows per part
-  always_ff @(posedge clk) begin
-    partial_re <= reduce(rows_re);
-    partial_im <= reduce(rows_im);
+  always_ff @(posedge product_clk) begin
+    if (stage_valid[5]) begin
+      partial_re <= reduce(rows_re);
+      partial_im <= reduce(rows_im);
+    end
   end
 
   // Final add, keeping bits 30 to 15
@@ -267,8 +299,10 @@ module cpe_twiddle #(
     return 16'((rows[0] + rows[1]) >> 15);
   endfunction
 
-  always_ff @(posedge clk) begin
-    twiddle_out <= {round_part(partial_im), round_part(partial_re)};
+  always_ff @(posedge product_clk) begin
+    if (stage_valid[6]) begin
+      twiddle_out <= {round_part(partial_im), round_part(partial_re)};
+    end
   end
 
 endmodule

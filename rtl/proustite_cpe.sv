@@ -103,6 +103,7 @@ module proustite_cpe #(
     .ring_clk                   (ring_clk),
     .ring_reset_n               (ring_reset_n),
     .ring_rst_n                 (ring_rst_n),
+    .scan_mode                  (scan_mode),
     .command_launch             (command_launch),
     .command_kind               (command_kind),
     .ring_command_config        (node_command_config),
@@ -179,6 +180,7 @@ module proustite_cpe #(
   cpe_sequencer u_sequencer (
     .clk                          (clk),
     .clk_reset_n                  (clk_reset_n),
+    .scan_mode                    (scan_mode),
     .command_start                (command_start),
     .command_table_write          (command_table_write),
     .command_config               (command_config),
