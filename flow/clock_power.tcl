@@ -34,7 +34,10 @@ foreach name [array names ::so::activity] {
   lassign $::so::activity($name) density duty
   set pin ""
   if {[regexp {^(.*)\.([^.]+)$} $name -> inst_name pin_name]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $inst_name]/$pin_name]
+    set pin [sta::find_pin [string map {[ \\[ ] \\]} $inst_name]/$pin_name]
+    if {$pin eq "NULL"} {
+      set pin ""
+    }
   }
   if {$pin eq ""} {
     set pin [get_ports -quiet $name]
