@@ -397,7 +397,8 @@ The FFT group has one gate for each of its units (control, crossbar,
 butterfly and the three twiddle units), all on the same enable, so that each
 gated subtree stays near its unit. A single gate for the whole engine gave
 one subtree of 1,915 sinks across S1, whose latest sink was 3.27 ns from the
-clock pin at the slow corner on the first route. The block has 21 gates.
+clock pin at the slow corner on the first route. These 21 gates are joined
+by 12 gates by register group (section Power), 33 in all before cloning.
 
 ``scan_mode`` makes every gate transparent and holds both reset
 synchronisers released.
@@ -613,7 +614,9 @@ serve its three products. Taking two lanes (about 5,200 cells) and one
 twiddle unit (about 4,500) from the measured count gives roughly 35,000, an
 estimate that no synthesis has checked. At the freeze the flat count is
 4,678 flops and 21 clock gates, and the flow adds 4,446 tie cells for
-constant pins, mostly the resets of flops that have none.
+constant pins, mostly the resets of flops that have none. With the gates by
+register group the count is 4,694 flops and 33 clock gates, and the shared
+tie cells number about 1,200 (section Power).
 
 RTL freeze and outline
 ----------------------
