@@ -33,9 +33,14 @@ target                          input                                 run time s
 ``check-density``               ``6_final.gds``                       82 s on 3 threads
 ``check-power-sources``         ``6_final.odb`` and                   10 s
                                 ``signoff/proustite_cpe.power.toml``
-``checks-early``                x_after_reset, scan flush and
-                                utilization, after global placement
-``checks-final``                all seven on the final layout
+``check-ties``                  ``3_3_place_gp.odb``                  under 1 min
+``port-trace-compare``          RTL of this commit and of commit      2 min with both builds, 25 s
+                                d3e0e45                               without
+``enable-activity``             RTL listed in ``design.json``         1 min
+``checks-early``                x_after_reset, scan flush,
+                                utilization and ties, after global
+                                placement
+``checks-final``                all eight on the final layout
 ``checks-tests-early``          the bad-input tests that need no
                                 clock tree
 ``checks-tests``                every check on its bad input
@@ -195,6 +200,36 @@ label of any layer, except the boundary, that reaches inside it. A shape
 that only touches the edge of the keep-out does not count. Any count above zero
 fails.
 
+Tie cells
+---------
+
+``scripts/tie_check.tcl`` reads a database and checks the rule of the
+specification's section Power for every ``sg13g2_tiehi`` and
+``sg13g2_tielo``: at most 8 loads, every load within 45 um of its tie (the
+25 um of the rule and 20 um for legalization), every tie placed and with a
+load, and every signal input on a net. It runs after global placement and
+on the final layout.
+
+Port records
+------------
+
+``make port-trace-compare`` builds ``tb/port_trace.sv``, which wraps the
+testbench and prints every output port at each change and at each rising
+edge of both clocks, once with the RTL of this commit and once with that
+of ``PORT_TRACE_REFERENCE`` (commit d3e0e45, release 1.0), and runs all 12
+bench runs on both. It fails unless every pair of records is identical and
+every run ends with BENCH PASS, and when git does not find the reference.
+It shows that a change which must keep the function, such as clock gating,
+changes no port in any cycle.
+
+Enable activity
+---------------
+
+``make enable-activity`` builds ``tb/enable_activity.sv``, which wraps the
+testbench, and prints for every clock gate the share of the workload run's
+cycles after reset in which its enable is high. It fails when a named
+enable does not exist or the run does not end with BENCH PASS.
+
 Bad-input tests
 ---------------
 
@@ -231,6 +266,13 @@ test                   planted fault                              expected failu
                        cells, and one without the frozen figures  frozen figures
                        (``eco_share_over.json``,
                        ``eco_share_base.json``)
+``test-ties``          one tie moved 500 um, one given 9 loads,   each of the four named
+                       one load cut off and one tie without loads
+                       (``bad_ties.tcl``)
+``port-trace-test``    the crossbar's bank read data loaded a     traces differ, first in
+                       cycle early in a copy of the RTL           ``workload``
+``enable-activity-``   a gate that the design lacks, and a        the build stops, and the run did
+``test``               bench test that does not exist             not end with BENCH PASS
 ====================== ========================================== ===================================
 
 Limits

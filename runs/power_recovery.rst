@@ -121,7 +121,11 @@ group's gate.
 
 The multiplexers cost setup. Before the ECO's repair, sign-off's
 parasitics read +0.191 ns at slow/func on I1's routed base, against
-+0.600 ns on T1, and the repair brought it to +0.222 ns.
++0.600 ns on T1, and the repair brought it to +0.222 ns. The worst path is
+no longer a twiddle 3 multiply but the read of working bank 1 into the
+crossbar's ``bank_data[43]``, whose register now has its load condition
+in front of it; the next four worst end on the same register's other
+bits.
 
 Tie cells
 ---------
@@ -159,7 +163,18 @@ mean ``clk`` arrival, slow        2.183 ns     2.320 ns
 port-register skew                0.149 ns     0.223 ns
 placed cells                      60,039       58,473
 standard-cell area                848,522 um2  818,144 um2
+tie cells                         6,532        1,213
+clock gates, clones included      35           49
+hold delay cells                  1,196        1,193
 ================================= ============ ============
+
+I1's clock network by level, as in the table for T1: trunk and taps 39
+cells 0.778 mW, gates 49 cells 0.123 mW, balance 197 cells 0.533 mW, tree
+726 cells 3.189 mW, leaves 417 cells 1.034 mW, dummy loads 406 cells
+0.143 mW, sink and SRAM buffers 33 cells 0.026 mW, 5.827 mW in all. The
+gated nets are smaller, so more of the tree's cells are roots and fewer
+are leaves. By size: 39 ``sg13g2_buf_16``, 792 ``buf_8``, 459 ``buf_4``
+and 197 ``buf_2``.
 
 The I1 figures are those of the sign-off run with ``--record`` and
 ``--only bench,size,placement,routing,power,slack,exceptions,constrained,goals,clocks,electrical``
@@ -176,5 +191,5 @@ What failed or was left out
   rest on the counts and the unit table above.
 * A gate for the butterfly, and gates on the working banks' read and write
   clocks apart, were not built.
-* The twiddle-3 sign register was not duplicated: setup kept +0.222 ns
-  without it.
+* The twiddle-3 sign register was not duplicated, since the twiddle 3
+  multiplies are no longer the worst paths.
