@@ -267,8 +267,9 @@ The cases P1 to P14 are its findings.
      - The tie rule holds at global placement only; later moves stretch
        tie nets.
      - low
-     - Loads that legalization moves beyond 45 um get a tie of their own
-       before the tree, and the rule is checked on the final layout.
+     - Loads that legalization moves beyond 35 um get a tie of their own
+       before the tree, every tie is then fixed in place, and the rule is
+       checked to 45 um on the final layout.
      - ``make check-ties`` after global placement and on the final layout;
        ``make test-ties``
    * - P14

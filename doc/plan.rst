@@ -573,6 +573,13 @@ SRAM pin within reach of its tie for the antenna rule, and at 50 um only
 280 more tie cells would go for 1.7 times the wire. On the release 1.0
 placement the rule left 1,173 tie cells.
 
+Detailed placement then moves some loads away from their tie. Before the
+clock tree, a load farther than 35 um from its tie gets a tie of its own
+beside it, and every tie cell is fixed in place, so that later
+legalization moves only the loads. The final layout is checked to 45 um.
+On the placement of commit a2d1161 this gave 308 more tie cells, 1,487 in
+all, with the farthest load at 37 um.
+
 Scan
 ----
 
@@ -616,7 +623,7 @@ estimate that no synthesis has checked. At the freeze the flat count is
 4,678 flops and 21 clock gates, and the flow adds 4,446 tie cells for
 constant pins, mostly the resets of flops that have none. With the gates by
 register group the count is 4,694 flops and 33 clock gates, and the shared
-tie cells number about 1,200 (section Power).
+tie cells number about 1,500 (section Power).
 
 RTL freeze and outline
 ----------------------
