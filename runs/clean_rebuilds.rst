@@ -275,3 +275,66 @@ ECO revision's mode, ``eco_share.py``) passed as well. ``make signoff``
 ended with ``signoff: every step ran, and the verdicts are the sign-off
 runs' last lines above``. The worst I/O paths of both final layouts are in
 ``io_paths.rst``, written by this run.
+
+Commit 4c0bfbf
+--------------
+
+The candidate for release 1.1, with the planned tree buffers, the gates by
+register group and the shared tie cells (``power_recovery.rst``), in a
+fresh clone beside the locked limits, with an empty HOME, from 23:41 on
+2026-12-26 to 02:14 on 2026-12-27 (2 h 33 min) on the 15 CPUs, with
+``--release``. The base's final database equals, byte for byte, that of
+run I1, whose ``--record`` runs wrote ``signoff.csv``. Both sign-off runs
+passed under the release bars, the record check with them (20 of 20 items
+each)::
+
+  SIGNOFF PASS proustite_cpe: 31 passed; not applicable: frozen, levels, faults
+  SIGNOFF PASS proustite_cpe_eco: 32 passed; not applicable: levels, faults
+
+========================== ============== ============== ============== ==============
+mode, corner               base setup     base hold      ECO setup      ECO hold
+========================== ============== ============== ============== ==============
+func, slow                 +0.222         +0.343         +0.222         +0.343
+func, typ                  +2.537         +0.176         +2.094         +0.176
+func, fast                 +3.462         +0.078         +2.843         +0.078
+shift, slow                +6.753         +0.343         +6.753         +0.343
+shift, typ                 +8.119         +0.176         +8.119         +0.176
+shift, fast                +8.813         +0.078         +8.813         +0.078
+========================== ============== ============== ============== ==============
+
+Power was 35.59 mW in the base revision and 36.02 mW in the ECO revision,
+against goals of 41.9 and 42.3 mW. Two of the project's checks failed, so
+``make signoff`` ended with ``signoff: FAIL`` and the commit is not
+released:
+
+* The tie check failed on both final layouts: 9 ``sg13g2_tiehi`` and 3
+  ``sg13g2_tielo`` loads lay 47 to 51 um from their tie, against 45 um::
+
+    FAIL: every sg13g2_tiehi load lies within 45.0 um of its tie: 9 farther, u_fft.u_crossbar.bank_read_address\[12\]$_DFFE_PP_/RESET_B 50.64 um from tie_share_sg13g2_tiehi_319, ...
+
+  The misses were there at the tree stage already (run I1's ``4_cts.odb``
+  had 11), after the reach step. Commit 5a5d237 reaches every load beyond
+  35 um and fixes the ties in place; it has not been built through the
+  flow.
+* The hand-off SDC check failed at the slow corner in both modes of the
+  base revision: up to 2.495 ps between the written SDC's port slacks and
+  the source's, against 2 ps (``views-check``)::
+
+    views_sdc_check: FAIL, 286 of 358 slacks of func at slow_1p08V_125C differ by more than 2.0 ps
+
+  The written SDC names one reference register for all three corners,
+  which gave up to 1.43 ps on release 1.0; the new tree moved the slow
+  corner's choice further from it. The fast corner passed (1.52 ps at
+  most). The views' bad-input tests, which run after the check, did not
+  run for the base revision.
+
+The other checks passed on both final layouts: the four-state check on the
+RTL and the final netlists, utilization (51.08% and 51.11%), scan flush
+(4,694 flops, 8 chains), the clock report (slow ``clk`` 1.284 to 2.628 ns
+and 1.285 to 2.627 ns), TopMetal2 and keep-out, density (Metal5 11.17% and
+11.21%), the views' own check, the floorplan check in the ECO revision's
+mode with its bad input, and the ECO's share (174 buffers added, 0.30% of
+58,473 cells) with its bad inputs. The hand-off SDC check of the ECO
+revision failed at the slow corner as the base's did (143 and 150 of 358
+slacks over 2 ps). The run wrote the same final databases, byte for byte,
+as run I1.

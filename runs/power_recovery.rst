@@ -8,16 +8,16 @@ final netlist. Three changes followed its power report, each judged at
 placement and at the tree stage, and with the sign-off's power on a routed
 database:
 
-======= ==================================================== =================
-run     content                                              build
-======= ==================================================== =================
-T1      release 1.0 placement, planned tree buffers           commit 70a46bf
-        (``make cts-stage route-stage final-stage eco-stage``
-        from the release's ``3_place.odb``, 8 threads)
-I1      gated RTL, shared ties and planned tree, from         commit a2d1161
-        synthesis (``make synth place cts route final
-        eco-stage``, 8 threads)
-======= ==================================================== =================
+======= ========================================================= ==============
+run     content                                                   build
+======= ========================================================= ==============
+T1      release 1.0 placement, planned tree buffers (``make        commit 70a46bf
+        cts-stage route-stage final-stage eco-stage`` from the
+        release's ``3_place.odb``, 8 threads)
+I1      gated RTL, shared ties and planned tree, from synthesis    commit a2d1161
+        (``make synth place cts route final eco-stage``, 8
+        threads)
+======= ========================================================= ==============
 
 T1 repeats what a build of commit 70a46bf gives, since that commit
 changes nothing before the clock tree. The gates and the ties were built
@@ -179,7 +179,12 @@ and 197 ``buf_2``.
 The I1 figures are those of the sign-off run with ``--record`` and
 ``--only bench,size,placement,routing,power,slack,exceptions,constrained,goals,clocks,electrical``
 on its final layout; every check it ran passed, and the power goal of
-41.9 mW with it.
+41.9 mW with it. The clean ``make signoff`` of commit 4c0bfbf wrote the
+same final databases, byte for byte, and passed the sign-off of both
+revisions under the release bars (``clean_rebuilds.rst``). Its tie check
+failed on 12 loads at 47 to 51 um, against 45 um, since the legalization
+after the reach step had moved them or their ties; commit 5a5d237 mends
+the step but has not been built through the flow.
 
 What failed or was left out
 ---------------------------

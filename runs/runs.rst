@@ -313,3 +313,33 @@ standard cell area without the macros.
      - 0
      - 848,522 (ECO revision 851,012)
      - clean_rebuilds.rst
+   * - 2026-12-26
+     - RTL of the freeze, commit 70a46bf (planned tree buffers), run T1
+     - timing ECO from release 1.0's placement; sign-off checks power, slack, clocks, electrical, routing and IR passed; 40.94 mW
+     - 0.612
+     - 0.0
+     - 0.138
+     - 0
+     - not run
+     - 817,705
+     - power_recovery.rst
+   * - 2026-12-26
+     - gated RTL, commit a2d1161, 47,873 cells without buffers, run I1
+     - timing ECO and the ECO revision; full sign-off of the base passed but ``rebuilt`` (no views there); 35.59 mW
+     - 0.222
+     - 0.0
+     - 0.078
+     - 0
+     - 0
+     - 818,144 (ECO revision 820,713)
+     - power_recovery.rst
+   * - 2026-12-27
+     - gated RTL, commit 4c0bfbf
+     - clean make signoff (2 h 33 min); SIGNOFF PASS under the release bars for both revisions; the tie check and the hand-off SDC check failed
+     - 0.222
+     - 0.0
+     - 0.078
+     - 0
+     - 0
+     - 818,144 (ECO revision 820,713)
+     - clean_rebuilds.rst

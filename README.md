@@ -11,10 +11,44 @@ flat block, `proustite_cpe`, in IHP SG13G2 at 100 MHz, with 15 SRAMs.
 
 ## Status
 
-**Release 1.0 is commit d3e0e45.** Its clean `make signoff` (run RELEASE
-below) gave SIGNOFF PASS under the release bars for both revisions of the
-block, and every project check passed. The block ships in two revisions
-with the same function, clock tree and SRAMs:
+**Release 1.0 (commit d3e0e45) is still the release.** Commit 4c0bfbf is
+the candidate for release 1.1, the power and area recovery. Its clean
+`make signoff` (run RELEASE below) gave SIGNOFF PASS under the release
+bars for both revisions, with the power goals met: 35.59 mW in the base
+revision and 36.02 mW in the ECO revision, against 46.55 and 46.99 mW
+in release 1.0 and goals of 41.9 and 42.3 mW. Two of the project's checks failed on
+it, so `make signoff` failed and the commit is not released
+(`signoff/pending`):
+
+- the tie check, on both final layouts: 9 `sg13g2_tiehi` and 3
+  `sg13g2_tielo` loads lie 47 to 51 um from their tie, against the 45 um
+  that the rule allows. Commit 5a5d237 changes the step that mends this
+  before the tree; it has not been built through the flow yet;
+- the check of the hand-off SDCs, at the slow corner in both modes of both
+  revisions: the written SDC times the ports up to 2.5 ps away from the
+  source SDC, against 2 ps. Not mended yet.
+
+Every other check that ran passed, on both revisions. The base's bad-input
+tests of the views did not run, since they follow the SDC check.
+
+Three changes made the difference (`runs/power_recovery.rst`):
+
+- The tree builder gets the buffers that the specification plans for each
+  level (`doc/plan.rst`, section Power): `sg13g2_buf_8` for the tree and
+  `sg13g2_buf_4` for the leaves, where it took `sg13g2_buf_16` everywhere.
+- Twelve clock gates stop register groups that hold their values for long
+  stretches of the workload: the sequencer, the status copy of the ring
+  crossing, the nonlinearity, the capture's write and read registers, the
+  twiddle products and three parts of the crossbar. Every port shows the
+  same value in every cycle as in release 1.0 (`make port-trace-compare`).
+- Each tie cell serves up to 8 loads within 25 um, where each constant pin
+  had one of its own.
+
+The candidate keeps the function, the outline, the SRAMs and the pins of
+release 1.0, which stays buildable from its commit.
+
+The block ships in two revisions with the same function, clock tree and
+SRAMs:
 
 - `proustite_cpe`, the base revision, with the sample pins on the west edge
   for a chip whose channelizer lies west of the block;
@@ -22,140 +56,177 @@ with the same function, clock tree and SRAMs:
   edge and 5.5 ns of sample input and 5.0 ns of spectrum output budget, for
   the chip's floorplan revision that puts the channelizer north of it.
 
-The RTL is frozen at commit f69b8ad, and the outline of 3,130 x 2,408 um
-is derived from the routed area (`doc/plan.rst`, section RTL freeze and
-outline). `make signoff` builds the base revision from RTL to GDS in a
-clean checkout: synthesis, placement with scan stitching and the lane
-power registers held in their spines, the clock tree of the plan with a
-trunk that S1 and S2 share up to the gap between rows 2 and 3, routing, and
-a timing ECO on the routed database that repairs on the sign-off's own
-parasitics and reroutes only the nets it changed. Every stage times its
-wires with layer RC fitted to the sign-off's extraction. The ECO revision
-is a second ECO on the base's final layout (`flow/eco_revision.tcl`): it
-moves the 25 sample pins north, buffers the sample nets down the strip west
-of the keep-out and along S2 to the unmoved pin registers, and reroutes
-only those nets. It added 170 buffers and 4 antenna diodes and changed no
-other cell. The frozen check counts the 170 buffers, 0.28% of the base's
-60,039 placed cells against the limit of 3%.
+`make signoff` builds the base revision from RTL to GDS in a clean
+checkout: synthesis, placement with scan stitching, shared tie cells and
+the lane power registers held in their spines, the clock tree of the plan
+with a trunk that S1 and S2 share up to the gap between rows 2 and 3,
+routing, and a timing ECO on the routed database that repairs on the
+sign-off's own parasitics and reroutes only the nets it changed. The ECO
+revision is a second ECO on the base's final layout
+(`flow/eco_revision.tcl`): it moves the 25 sample pins north, buffers the
+sample nets down the strip west of the keep-out and along S2 to the
+unmoved pin registers, and reroutes only those nets.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the base revision's final layout without its supply nets:
-the fifteen SRAMs in four rows around the two logic spines (S1 below rows 2
-and 3, S2 above), the risers between them, the pins on the west, east and
-south edges, and the north-east keep-out. `doc/images/clock_tree.png`
-shows the clock nets alone, and `doc/images/eco_sample_nets.png` the ECO
-revision's sample nets alone, from the north pins to the capture registers
-at the west end of S2.
+The picture is the base revision's final layout of release 1.0 without its
+supply nets: the fifteen SRAMs in four rows around the two logic spines (S1
+below rows 2 and 3, S2 above), the risers between them, the pins on the
+west, east and south edges, and the north-east keep-out.
+`doc/images/clock_tree.png` shows its clock nets alone, and
+`doc/images/eco_sample_nets.png` the ECO revision's sample nets alone. The
+pictures were not made again for commit 4c0bfbf.
 
 The block is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply: the sign-off already times the whole
 block flat.
 
+### Release 1.0 against the candidate
+
+| figure | 1.0 base | 4c0bfbf base | 1.0 ECO | 4c0bfbf ECO |
+|---|---|---|---|---|
+| power (sign-off, workload) | 46.55 mW | 35.59 mW | 46.99 mW | 36.02 mW |
+| clock network | 12.85 mW | 5.83 mW | 12.85 mW | 5.83 mW |
+| flops | 11.54 mW | 7.98 mW | 11.54 mW | 7.99 mW |
+| logic | 7.42 mW | 7.19 mW | 7.85 mW | 7.61 mW |
+| SRAMs | 14.74 mW | 14.59 mW | 14.74 mW | 14.59 mW |
+| clock buffers `buf_16` / `buf_8` / `buf_4` / `buf_2` | 1,195 / 53 / 5 / 123 | 39 / 792 / 459 / 197 | the base's | the base's |
+| tie cells | 6,532 | 1,213 | 6,532 | 1,213 |
+| clock gates (with clones) | 21 (35) | 33 (49) | 21 (35) | 33 (49) |
+| flops | 4,678 | 4,694 | 4,678 | 4,694 |
+| setup WNS, slow/func | +0.255 ns | +0.222 ns | +0.255 ns | +0.222 ns |
+| hold WNS, fast | +0.064 ns | +0.078 ns | +0.067 ns | +0.078 ns |
+| `clk` insertion, slow | 1.132 to 2.487 ns | 1.284 to 2.628 ns | 1.133 to 2.486 ns | 1.285 to 2.627 ns |
+| worst clock-pin slew, slow / typ | 115.7 / 74.3 ps | 117.4 / 75.5 ps | the same | 117.4 / 75.5 ps |
+| utilization | 51.49% | 51.08% | 51.53% | 51.11% |
+| ECO share | | | 170 added (0.28%) | 174 added (0.30%) |
+
+The clock-pin slews are the project's clock report, which reads every pin
+of the tree (the worst is an SRAM's clock pin); the sign-off's register
+clock-pin slew at the typical corner is 88.2 ps against 71.5.
+
+### Targets
+
 Setup and hold slack of both revisions (RELEASE, sign-off's `slack` check):
 
 | mode | corner | base setup | base hold | ECO setup | ECO hold |
 |---|---|---|---|---|---|
-| func | slow | +0.255 ns | +0.332 ns | +0.255 ns | +0.331 ns |
-| func | typ | +2.495 ns | +0.188 ns | +2.059 ns | +0.191 ns |
-| func | fast | +3.450 ns | +0.064 ns | +2.825 ns | +0.067 ns |
-| shift | slow | +7.320 ns | +0.332 ns | +7.320 ns | +0.331 ns |
-| shift | typ | +8.407 ns | +0.188 ns | +8.407 ns | +0.191 ns |
-| shift | fast | +9.027 ns | +0.064 ns | +9.027 ns | +0.067 ns |
+| func | slow | +0.222 ns | +0.343 ns | +0.222 ns | +0.343 ns |
+| func | typ | +2.537 ns | +0.176 ns | +2.094 ns | +0.176 ns |
+| func | fast | +3.462 ns | +0.078 ns | +2.843 ns | +0.078 ns |
+| shift | slow | +6.753 ns | +0.343 ns | +6.753 ns | +0.343 ns |
+| shift | typ | +8.119 ns | +0.176 ns | +8.119 ns | +0.176 ns |
+| shift | fast | +8.813 ns | +0.078 ns | +8.813 ns | +0.078 ns |
 
-The worst setup path of both at slow/func is a twiddle-3 multiply. In the
-ECO revision the sample inputs are the worst setup paths at the typical
-and fast corners, and at slow/func they keep +0.695 ns against the 5.5 ns
-budget, where the base revision had +3.820 ns against 4.5 ns. The spectrum
-outputs keep +3.751 ns against 5.0 ns, 1.0 ns less than the base's
-+4.750 ns against 4.0 ns. `runs/io_paths.rst` gives the worst setup and
+The worst setup path of both at slow/func is the read of working bank 1
+into the crossbar's `bank_data` register, whose load condition now stands
+in front of it. The sample inputs keep +3.362 ns against 4.5 ns in the
+base revision and +0.739 ns against 5.5 ns in the ECO revision, and the
+spectrum outputs +4.470 and +3.470 ns. `runs/io_paths.rst` gives the worst setup and
 hold path of every port group in both revisions.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| clock | 10 ns, slow corner, 5% OCV, 0.3 ns setup uncertainty | met; worst +0.255 ns at slow/func | met; worst +0.255 ns at slow/func |
-| hold | 50 ps uncertainty, every corner and mode | met; worst +0.064 ns at fast | met; worst +0.067 ns at fast |
-| port budgets | base 4.5 ns in, 4.0 ns out; ECO 5.5 ns for `smp_*`, 5.0 ns for `spec_*` | met; samples +3.820 ns, spectrum +4.750 ns at slow/func | met; samples +0.695 ns, spectrum +3.751 ns at slow/func |
-| ECO share | at most 3% of the base's cells changed | not applicable | 170 added, 0 resized, removed or moved (0.28%) |
+| clock | 10 ns, slow corner, 5% OCV, 0.3 ns setup uncertainty | met; worst +0.222 ns at slow/func | met; worst +0.222 ns at slow/func |
+| hold | 50 ps uncertainty, every corner and mode | met; worst +0.078 ns at fast | met; worst +0.078 ns at fast |
+| power | at most 41.9 mW (base) and 42.3 mW (ECO revision) at the workload's activity | 35.59 mW | 36.02 mW |
+| port budgets | base 4.5 ns in, 4.0 ns out; ECO 5.5 ns for `smp_*`, 5.0 ns for `spec_*` | met; samples +3.362 ns, spectrum +4.470 ns at slow/func | met; samples +0.739 ns, spectrum +3.470 ns at slow/func |
+| ECO share | at most 3% of the base's cells changed | not applicable | 174 added (0.30%) |
 | frozen | logic, clock tree, outline and placement of the base kept | not applicable | kept, no exception |
-| pins | sample pins north, in order, no other pin moved | west edge | north edge from x 2,455.20 to 2,697.12 um; floorplan check passed |
-| insertion delay | at most 3.0 ns at the slow corner | `clk` 1.132 to 2.487 ns, `ring_clk` 0.356 to 1.153 ns | `clk` 1.133 to 2.486 ns, `ring_clk` 0.356 to 1.153 ns |
-| clock-pin slew | 150 ps at the typical corner | 71.5 ps worst of 4,678 register clock pins | 71.5 ps |
-| port-register skew | within the sign-off's limit of the mean | 0.149 ns (at most 0.5 for `clk`, 1.2 for `ring_clk`) | 0.148 ns |
+| pins | sample pins north, in order, no other pin moved | west edge | north edge; floorplan check passed |
+| insertion delay | at most 3.0 ns at the slow corner | `clk` 1.284 to 2.628 ns, `ring_clk` 0.361 to 1.238 ns | `clk` 1.285 to 2.627 ns |
+| clock-pin slew | 150 ps at the typical corner | 88.2 ps worst of 4,694 register clock pins | 88.2 ps |
+| port-register skew | within the sign-off's limit of the mean | 0.223 ns (at most 0.5 for `clk`, 1.2 for `ring_clk`) | 0.222 ns |
 | electrical | Liberty and SDC limits | none over | none over |
 | frame period | at most 6 x (4,096/P + 13) = 6,222 cycles | 6,199 cycles at P = 4 | 6,199 cycles |
-| size | about 32,000 cells | 44,921 cells without buffers, 4,678 flops, 21 clock gates; 60,039 placed cells | 60,213 placed cells |
-| utilization | 52% of the core less the keep-out | 51.49% | 51.53% |
+| size | about 32,000 cells | 47,850 cells without buffers, 4,694 flops, 33 clock gates; 58,473 placed cells | 58,655 placed cells |
+| utilization | 52% of the core less the keep-out | 51.08% | 51.11% |
 | outline | at most 7,537,040 um2, 1.3:1 wide | 3,130 x 2,408 um (7,537,040 um2) | the same |
-| power | at the workload's activity | 46.6 mW; SRAMs 14.7 mW, clock 12.9 mW | 47.0 mW; clock 12.9 mW |
-| static IR drop | 2% per rail | 0.40 mV (0.03%) on `VDD`, fed at 790 points of an assumed TopMetal2 grid | 0.40 mV |
-| metal density | the kit's rules, for the chip's fill | none over a maximum; every layer under its minimum (Metal5 11.06% against 35%), which the chip's fill must add | the same (Metal5 11.07%) |
+| static IR drop | 2% per rail | 0.44 mV on `VDD`, fed at 790 points of an assumed TopMetal2 grid | 0.44 mV |
+| metal density | the kit's rules, for the chip's fill | none over a maximum; every layer under its minimum (Metal5 11.17% against 35%), which the chip's fill must add | the same (Metal5 11.21%) |
 | testbench | passes on RTL, under 40 s | 12 of 12 runs; passes on the final netlist too (gatesim) | passes on the final netlist (gatesim) |
-| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% of lines, 99.0% of branches; 96.7% and 95% of mutants | the same RTL and bench |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% of lines, 98.2% of branches; 100% and 95% of mutants | the same RTL and bench |
 | equivalence, crossings | clean | final netlist equal to the synthesized one and to the RTL; crossings pass | the same |
 | routing, antennas | clean | no overflow, 0 router and 0 antenna violations | 0 router and 0 antenna violations |
 | DRC, LVS | clean | DRC 0 markers, LVS clean | DRC 0 markers, LVS clean |
-| kit's extra DRC rules | clean (left out under the release bars for over 10,000 cells) | 0 markers of 862 rules (clean rebuild of commit 95ff43c, the same layout) | 0 markers of 862 rules (sign-off without the release bars on the same layout, `runs/eco_revision.rst`) |
-| scan | 8 chains, flushed on the final netlist | 8 chains, 4,678 flops flushed | 8 chains, 4,678 flops flushed |
+| kit's extra DRC rules | clean (left out under the release bars for over 10,000 cells) | 0 markers of 862 rules (run I1, the same layout) | not run |
+| scan | 8 chains, flushed on the final netlist | 8 chains, 4,694 flops flushed | 8 chains, 4,694 flops flushed |
 | four-state | no control output unknown after reset | none, on the RTL and on the final netlist | none on the final netlist |
+| tie cells | at most 8 loads within 25 um (45 um after legalization) | **failed**: 12 loads at 47 to 51 um | **failed**: the same 12 loads |
+| hand-off SDCs | port slacks within 2 ps of the source SDC's | **failed** at slow: up to 2.5 ps; fast 1.52 ps | **failed** at slow; fast within 2 ps |
 
-Every figure is from run RELEASE, except the outline (FREEZE):
+Every figure is from run RELEASE, except the outline (FREEZE) and the
+kit's extra DRC rules (I1):
 
-- RELEASE: `make signoff` in a clean clone of commit d3e0e45 beside the
+- RELEASE: `make signoff` in a clean clone of commit 4c0bfbf beside the
   locked limits, with an empty HOME, on this machine's 15 CPUs (the base's
   build and sign-off on 8 threads, the ECO revision's chain on 7), from
-  15:47 to 17:45 on 2026-12-26, 1 h 58 min (`runs/clean_rebuilds.rst`). Both sign-off
-  runs had `--release`, which also compares each run's main figures with
-  `runs/signoff.csv`.
+  23:41 on 2026-12-26 to 02:14 on 2026-12-27, 2 h 33 min
+  (`runs/clean_rebuilds.rst`). Both sign-off runs had `--release`, which
+  also compares each run's main figures with `runs/signoff.csv`.
+- I1: the build of commit a2d1161 on 8 threads (`runs/power_recovery.rst`),
+  whose sign-off runs with `--record` wrote `runs/signoff.csv`. A full
+  sign-off of its base without the release bars passed every check but
+  `rebuilt` (no views were written there), DRC with 0 markers of 862 rules.
 - FREEZE: the outline derived from the first route's area, `doc/plan.rst`
   (section RTL freeze and outline).
-- CI: `make ci` in a clean clone of commit d3e0e45 passed in 990 s on 7
-  CPUs.
+- CI: `make ci` in a clean clone of commit a2d1161 passed in 1,466 s on 7
+  CPUs, while other runs shared them.
 
-The RELEASE run wrote the same final database, byte for byte, as the
-earlier clean rebuild of commit 95ff43c, and the same ECO revision database
-as that revision's trial on it (`runs/eco_revision.rst`). The figures of
-`runs/signoff.csv` come from those two runs' `--record`.
+The RELEASE run wrote the same final databases, byte for byte, as
+run I1, for both revisions.
 
 Closure with margin rests on these changes, each with its record in
 `runs/`:
 
 - The flow's layer RC is fitted to the sign-off's extraction
-  (`layer_rc.rst`): the tree stage reads the branch means within 0.11 ns
-  of the sign-off, where it read them up to 0.63 ns late.
+  (`layer_rc.rst`).
 - S1 and S2 share the clock trunk up to a split at the gap between rows 2
   and 3 (`clock_trunk.rst`).
 - The lane power registers are held in S1 during placement
-  (`worst_paths.rst`), which took accumulator lane 0's power path out of
-  the worst 50.
-- The timing ECO reroutes only the nets it changed (1,282, 0.98% of the
-  cells) and no longer sizes new nets on wire-load models
-  (`timing_eco_incremental.rst`).
+  (`worst_paths.rst`).
+- The timing ECO reroutes only the nets it changed and sizes new nets on
+  the sign-off's parasitics (`timing_eco_incremental.rst`).
 - The ECO revision's stage (`eco_revision.rst`) buffers the sample nets
   along the strip and S2 and repairs only the sample and spectrum paths.
-
-The pictures are made by `flow/final_images.tcl` (`make final-images`)
-from the final layout of the clean rebuild of commit 95ff43c, and by
-`flow/eco_images.tcl` (`make eco-revision-image`) from the ECO revision's
-trial layout on it. RELEASE wrote both layouts again byte for byte.
+- The tree's planned buffers, the gates by register group and the shared
+  tie cells (`power_recovery.rst`).
 
 ## Open items
 
-- The stages before global routing read the worst paths, the twiddle 3
-  multiplies, about 1 ns better than the sign-off, because the net of
-  their sign register reads a third of its routed capacitance as a
-  Steiner tree (`layer_rc.rst`). Global routing is within 0.17 ns on
-  average and 0.34 ns at most.
-- The final layout has 123 balance buffers, more than the 96 of the
-  rebuild of commit 1415686, since the S1 halves' cloned gates add small
-  branches that are padded to the latest one (`clock_trunk.rst`).
-- The ECO revision's sample inputs keep +0.695 ns at slow/func. A chip
+- The tie check fails on 12 loads of commit 4c0bfbf (47 to 51 um against
+  45 um). Commit 5a5d237 reaches every load beyond 35 um before the tree
+  and fixes every tie in place; on commit a2d1161's placement the check
+  then passed with the farthest load at 37.1 um, but no full build has
+  run it yet.
+- Setup is met by +0.222 ns, against the aim of +0.2 ns. The worst
+  paths are the reads of working bank 1 into the crossbar's `bank_data`,
+  whose registers now keep their load condition in front of them. Release
+  1.0 had +0.255 ns, and the planned tree alone gave +0.612 ns (run T1).
+- The ECO revision's sample inputs keep +0.739 ns at slow/func. A chip
   that needs more of the 10 ns period on them must give the block more
   than 5.5 ns, or have the ECO add a pipeline register, which the frozen
   logic forbids.
+- The kit's extra DRC rules are left out under the release bars for over
+  10,000 cells. They passed on run I1's base (0 markers of 862 rules) but
+  were not run on the ECO revision of commit 4c0bfbf.
+- The tree stage's power estimate (`flow/clock_power.tcl`) needs the
+  workload activity of a netlist with the same register names, so it
+  could not judge the gated build before routing.
+- No gate was given to the butterfly, which works in every pass, nor
+  separate gates to the working banks' read and write ports.
+- The stages before global routing read the worst paths better than the
+  sign-off, because some nets read a third of their routed capacitance as
+  a Steiner tree (`layer_rc.rst`).
+- The final layout has 197 balance buffers, against 123 in release
+  1.0, since the new gates add small branches that are padded to the
+  latest one.
 - The hand-off SDC of each mode names one reference register for all three
-  corners, and times the ports up to 1.43 ps away from the sign-off, which
-  picks the register per corner (`doc/integration.rst`, section Mode SDCs).
+  corners, while the sign-off picks the register per corner
+  (`doc/integration.rst`, section Mode SDCs). On release 1.0 that moved the
+  port slacks by up to 1.43 ps; on commit 4c0bfbf by up to 2.5 ps at the
+  slow corner, which fails the views' check of 2 ps. A written SDC per
+  corner, or a reference that follows the corner, is the fix in view.
 - `scripts/clock_report.py` reports the registers at ports as a spread from
   their own mean arrival but judges no limit on it. The sign-off judges
   that skew against its limit and passes it.
@@ -164,13 +235,19 @@ trial layout on it. RELEASE wrote both layouts again byte for byte.
   density).
 - Only P = 4 is built, and the cell count is above the estimate
   (`doc/plan.rst`, section Size).
-- Two mutants of the draw survive because they change no port output: the
-  x^4 nonlinearity's negative saturation of the imaginary part, which 12-bit
+- Mutants that leave every port output unchanged survive by design. A
+  gate's enable stuck high is one of them, since every gated register
+  keeps its own load condition; none fell in the gating logic in the
+  sign-off's sample. The two survivors of release 1.0 were the x^4
+  nonlinearity's negative saturation of the imaginary part, which 12-bit
   inputs never reach, and an inverted state match in the peak search that
-  only clears a register before it is next written. The sequencer's flag
-  for a start that reaches `clk` during a run is not reachable from the
-  ports, since the ring node refuses such a start itself; its two lines
-  are the uncovered ones.
+  only clears a register before it is next written. In commit 4c0bfbf's
+  sample the last of these is the one survivor (30 of 30 mutants caught,
+  19 of 20 in control logic).
+- Uncovered: the sequencer's flag for a start that reaches `clk` during a
+  run (two lines), which the ring node refuses itself, and ten branches
+  (98.2% covered), five of them where a gated register's load condition is
+  false, which its gate never lets through.
 
 ## Documents
 
@@ -185,6 +262,7 @@ trial layout on it. RELEASE wrote both layouts again byte for byte.
   layout by `scripts/pin_order.tcl` (`make pin-order`).
 - `doc/design_review.rst`: the review findings and the test that covers each.
 - `doc/checks.rst`: the project's own checks.
+- `signoff/pending`: the items that are not met, each with its figure.
 - `runs/`: the table of flow runs, a record of each run that decided
   something, the sign-off's recorded figures (`signoff.csv`) and the worst
   I/O paths of both revisions (`io_paths.rst`).
@@ -202,11 +280,13 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the function checks of the sign-off command (design, bench,
-coverage, mutants), the reference model's checks, the flow through global
-placement with its constraint and floorplan checks, the early sign-off run
-on the placed database, and the project's four-state and scan-flush checks
-with their bad-input tests. It took 990 s on 7 CPUs of this machine at
-commit d3e0e45.
+coverage, mutants), the comparison of every port with release 1.0
+(`make port-trace-compare`) and the clock gates' enable activity, each
+with its bad-input test, the reference model's checks, the flow through
+global placement with its constraint and floorplan checks, the early
+sign-off run on the placed database, and the project's four-state,
+scan-flush and tie checks with their bad-input tests. It took 1,466 s on
+7 CPUs of this machine at commit a2d1161, while other runs shared them.
 
 The full build and sign-off of both revisions:
 
@@ -226,8 +306,8 @@ its views. Last come the ECO's share of changed cells and the table of
 worst I/O paths of both revisions (`runs/io_paths.rst`). It fails if any
 step fails, and prints both sign-off verdicts at the end. Under the
 release bars, each run's main figures must lie within 2% of those committed
-in `runs/signoff.csv`. It took 1 h 58 min on this machine's 15 CPUs in a
-clean clone of commit d3e0e45 (`runs/clean_rebuilds.rst`).
+in `runs/signoff.csv`. It took 2 h 33 min on this machine's 15 CPUs in a
+clean clone of commit 4c0bfbf (`runs/clean_rebuilds.rst`).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make final`, `make eco-stage`, `make signoff-run`, `make checks-final`,
@@ -235,7 +315,11 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`,
 (the ECO revision's chain alone, on the base's final layout),
 `make power-sources` (regenerates the supply feed points from the final
 layout), `make cases` (regenerates `tests/cases` from the model),
-`make model-check` and `make bench-quick`.
+`make model-check`, `make bench-quick`, `make enable-activity` (the
+clock gates' workload duty) and `make check-ties`. `flow/clock_power.tcl`
+reports the clock network's power by level on a saved stage, with
+`STAGE_ODB`, `POWER_ACTIVITY` (a sign-off run's `activity/activity.tcl`)
+and `POWER_TABLE` set.
 
 `build/` holds every result; make it a link to a folder outside the
 checkout if you like. No netlist, database, GDS or log is committed.
