@@ -69,13 +69,14 @@ unmoved pin registers, and reroutes only those nets.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the base revision's final layout of release 1.0 without its
-supply nets: the fifteen SRAMs in four rows around the two logic spines (S1
-below rows 2 and 3, S2 above), the risers between them, the pins on the
-west, east and south edges, and the north-east keep-out.
-`doc/images/clock_tree.png` shows its clock nets alone, and
-`doc/images/eco_sample_nets.png` the ECO revision's sample nets alone. The
-pictures were not made again for commit 4c0bfbf.
+The picture is the base revision's final layout of commit 4c0bfbf (run
+RELEASE) without its supply nets: the fifteen SRAMs in four rows around the
+two logic spines (S1 below rows 2 and 3, S2 above), the risers between
+them, the pins on the west, east and south edges, and the north-east
+keep-out. `doc/images/clock_tree.png` shows its clock nets alone. Both were
+written by `flow/final_images.tcl` from that layout.
+`doc/images/eco_sample_nets.png` shows the ECO revision's sample nets
+alone on release 1.0 (`flow/eco_images.tcl`); it was not made again.
 
 The block is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply: the sign-off already times the whole
