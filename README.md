@@ -171,8 +171,9 @@ kit's extra DRC rules (I1):
   `rebuilt` (no views were written there), DRC with 0 markers of 862 rules.
 - FREEZE: the outline derived from the first route's area, `doc/plan.rst`
   (section RTL freeze and outline).
-- CI: `make ci` in a clean clone of commit a2d1161 passed in 1,466 s on 7
-  CPUs, while other runs shared them.
+- CI: `make ci` in clean clones of commit a2d1161 (1,466 s, while other
+  runs shared the CPUs) and commit 4176a9b (1,634 s) passed on 7 CPUs. The
+  commits after 4176a9b change the README and its pictures only.
 
 The RELEASE run wrote the same final databases, byte for byte, as
 run I1, for both revisions.
