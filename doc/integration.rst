@@ -224,8 +224,8 @@ file                                    content
 ``REVISION_slow_1p08V_125C.spef``,      sign-off's extraction at each corner
 ``REVISION_typ_1p20V_25C.spef``,
 ``REVISION_fast_1p32V_m40C.spef``
-``REVISION_func.sdc``,                  the mode SDCs, resolved on the final layout
-``REVISION_shift.sdc``
+``REVISION_func_CORNER.sdc``,           the SDCs of each mode at each corner, resolved
+``REVISION_shift_CORNER.sdc``           on the final layout
 ``REVISION_pins.csv``                   the pin order, equal to ``doc/pins/REVISION.csv``
 ======================================= =============================================
 
@@ -240,21 +240,26 @@ Mode SDCs
 
 The project's mode SDCs pick the revision's budgets by a variable and count
 each budget against the mean clock arrival at the block's registers, which
-they ask of the timer through sign-off's clock-arrival helper. The view of
-each mode is written instead by ``write_sdc`` from a session that has the
-final layout, sign-off's extraction and all three corners loaded, with the
-revision's variables set. It is plain SDC that you read alone. Each budget
-names, as ``-reference_pin``, the clock pin of the register nearest the mean
-arrival at every corner, and the clocks are propagated. The source's
-comments on the exceptions do not carry over: ``doc/plan.rst`` gives their
-reasons.
+they ask of the timer through sign-off's clock-arrival helper. The views
+are written instead by ``write_sdc``, one for each mode and corner, from a
+session that has the final layout, sign-off's extraction of that corner and
+that corner alone loaded, with the revision's variables set. Each is plain
+SDC that you read alone, in the scenario of its mode and corner. Each budget
+names, as ``-reference_pin``, the clock pin of the register nearest that
+corner's mean arrival, as sign-off picks it, and the clocks are propagated.
+The source's comments on the exceptions do not carry over: ``doc/plan.rst``
+gives their reasons.
 
-``make views`` times each mode at the slow and fast corners twice, in
-sessions of their own, once with the source SDC as sign-off reads it and
-once with the view, and stops if the worst slack or any port's setup or
-hold slack differs by more than 2 ps. Sign-off picks the reference register
-at each corner alone, and a single register for all three corners lies up to
-1.35 ps from the fast corner's mean on the base layout.
+A single SDC for all three corners would need one register near the mean at
+every corner. On the base layout of commit 4c0bfbf the best such ``clk``
+register lies 2.37 ps from the slow corner's mean, since the registers'
+arrivals leave a gap there, so that SDC timed the ports up to 2.5 ps away
+from sign-off's.
+
+``make views`` times each mode at each corner twice, in sessions of their
+own, once with the source SDC as sign-off reads it and once with the view,
+and stops if the worst slack or any port's setup or hold slack differs by
+more than 0.1 ps, the rounding of the written delays.
 
 Abstract
 ~~~~~~~~
@@ -288,8 +293,9 @@ model                              cells             SRAMs             extractio
 ``REVISION_fast_1p32V_m40C.lib``   fast_1p32V_m40C   fast_1p32V_m55C   fast_1p32V_m40C, min RC
 ================================== ================= ================= =======================
 
-All three are written from the functional mode's SDC (``REVISION_func.sdc``)
-without its ``set_driving_cell`` line, as ``work/REVISION_model.sdc``.
+Each is written from the functional mode's SDC of its corner
+(``REVISION_func_CORNER.sdc``) without its ``set_driving_cell`` line, as
+``work/REVISION_model_CORNER.sdc``.
 ``write_timing_model`` adds a port's driving cell into every arc from that
 port, the clock's included, where the chip's own driver would count a
 second time. On the clean rebuild of commit 1415686, the slow model with
@@ -316,7 +322,7 @@ fast           0.798 / 1.104 ns             0.358 / 0.425 ns
 These are the rising edges in the base revision's models of release 1.0.
 The ECO revision's models differ from them by less than 1 ps. The models describe functional mode only. ``scan_en`` and
 ``scan_mode`` are held low there, so the models have no arc on them or on
-``scan_out``. Time scan shift at the chip from ``REVISION_shift.sdc`` with
+``scan_out``. Time scan shift at the chip from ``REVISION_shift_CORNER.sdc`` with
 the netlist and the SPEF. ``VDD`` and ``VSS`` appear in the models as
 inputs without arcs.
 
@@ -335,7 +341,10 @@ any part of it fails:
   the block.
 * Each mode SDC times the layout as its source does (section Mode SDCs).
 
-On the base of the clean rebuild of commit 95ff43c, ``make views`` took
-6 min on one CPU, about 30 s of it for each model and 4 min for the SDC
-check's eight sessions. ``make views-tests`` plants a faulty
-view, netlist, pin and SDC for each check and expects each to fail.
+On the base layout of commit 4c0bfbf, ``make views`` took 14 min on one
+CPU: about 40 s for each of the six SDCs, 45 s for each model and 7 min
+for the SDC check's twelve sessions. ``make views-tests`` plants a faulty
+view, netlist, pin and SDC for each check and expects each to fail. One of
+its SDCs counts the slow corner's ``clk`` budgets from the fast corner's
+reference register, which moves the slow corner's port slacks by up to
+49 ps.

@@ -21,9 +21,9 @@ VIEWS_STEM = $(VIEWS_DIR)/$(VIEWS_REVISION)
 VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_OPENROAD = env TMPDIR=/tmp taskset -c $(VIEWS_CPUS) openroad -exit -no_init -threads 1
 
+VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(mode)_$(corner).sdc))
 VIEWS_COPIES = $(VIEWS_STEM).gds $(VIEWS_STEM).odb \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef) \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_STEM)_$(mode).sdc)
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef) $(VIEWS_SDCS)
 VIEWS_FILES = $(VIEWS_COPIES) $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM).pg.v \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib) $(VIEWS_STEM)_pins.csv
 
@@ -34,9 +34,9 @@ views: $(VIEWS_FILES)
 
 views-copies: $(VIEWS_COPIES)
 
-# Check the views, then time each mode at the slow and fast corners with
-# the source SDC and with the written one, each in a session of its own
-VIEWS_SDC_CHECK_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+# Check the views, then time each mode at each corner with the source SDC
+# and with the written one, each in a session of its own
+VIEWS_SDC_CHECK_CORNERS ?= $(VIEWS_CORNERS)
 VIEWS_SDC_CHECK = VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_STEM)_$$corner.spef
 
 views-check:
@@ -46,7 +46,7 @@ views-check:
 	  slacks=$(VIEWS_WORK)/sdc_check_$${mode}_$$corner; \
 	  $(VIEWS_SDC_CHECK) VIEWS_SDC=$(VIEWS_SDC_STEM)_$$mode.sdc VIEWS_SDC_ROLE=source VIEWS_SDC_VARS="$(VIEWS_SDC_VARS)" \
 	    VIEWS_SLACKS=$$slacks.source.tsv $(VIEWS_OPENROAD) flow/views_sdc_check.tcl | tee $$slacks.source.log \
-	  && $(VIEWS_SDC_CHECK) VIEWS_SDC=$(VIEWS_STEM)_$$mode.sdc VIEWS_SDC_ROLE=written VIEWS_SLACKS=$$slacks.written.tsv \
+	  && $(VIEWS_SDC_CHECK) VIEWS_SDC=$(VIEWS_STEM)_$${mode}_$$corner.sdc VIEWS_SDC_ROLE=written VIEWS_SLACKS=$$slacks.written.tsv \
 	    VIEWS_SLACKS_REFERENCE=$$slacks.source.tsv $(VIEWS_OPENROAD) flow/views_sdc_check.tcl | tee $$slacks.written.log \
 	  || failed="$$failed $$mode/$$corner"; \
 	done; done; \
@@ -65,13 +65,16 @@ $(VIEWS_STEM)_%.spef: $(VIEWS_PARASITICS)/%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-# Resolve each mode's SDC on the final layout at all three corners
-$(VIEWS_STEM)_%.sdc: $(VIEWS_SDC_STEM)_%.sdc $(VIEWS_ODB) \
-    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef) flow/views_sdc.tcl
+# Resolve each mode's SDC on the final layout, one corner at a time
+define VIEWS_SDC_RULE
+$(VIEWS_STEM)_$(1)_%.sdc: $(VIEWS_SDC_STEM)_$(1).sdc $(VIEWS_ODB) $(VIEWS_STEM)_%.spef flow/views_sdc.tcl
 	mkdir -p $(VIEWS_WORK)
-	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF_STEM=$(VIEWS_STEM) VIEWS_SOURCE_SDC=$< VIEWS_SDC=$@ \
-	  VIEWS_SDC_VARS="$(VIEWS_SDC_VARS)" $(VIEWS_OPENROAD) flow/views_sdc.tcl | tee $(VIEWS_WORK)/sdc_$*.log \
-	  || { rm -f $@; exit 1; }
+	set -o pipefail; VIEWS_CORNER=$$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_STEM)_$$*.spef VIEWS_SOURCE_SDC=$$< \
+	  VIEWS_SDC=$$@ VIEWS_SDC_VARS="$(VIEWS_SDC_VARS)" $(VIEWS_OPENROAD) flow/views_sdc.tcl | tee $(VIEWS_WORK)/sdc_$(1)_$$*.log \
+	  || { rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call VIEWS_SDC_RULE,$(mode))))
+.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/$(VIEWS_REVISION)_model_$(corner).sdc)
 
 # Write the abstract and both netlists, and check the netlist against the flow's
 $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM).pg.v &: $(VIEWS_ODB) flow/views_abstract.tcl
@@ -83,17 +86,17 @@ $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM).pg.v &: $(VIEWS_ODB) flow/views_
 	  rm -f $(VIEWS_STEM).v; exit 1; \
 	fi
 
-# Drop the driving cells from the model's SDC. write_timing_model adds
+# Drop the driving cells from the models' SDCs. write_timing_model adds
 # a port's driving cell into every arc from that port, the clock's too,
 # where the chip's own driver then counts a second time.
-$(VIEWS_WORK)/$(VIEWS_REVISION)_model.sdc: $(VIEWS_STEM)_$(VIEWS_MODEL_MODE).sdc
+$(VIEWS_WORK)/$(VIEWS_REVISION)_model_%.sdc: $(VIEWS_STEM)_$(VIEWS_MODEL_MODE)_%.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 
 # Write each corner's model in a session with that corner alone
-$(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_WORK)/$(VIEWS_REVISION)_model.sdc $(VIEWS_ODB) flow/views_liberty.tcl
+$(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_WORK)/$(VIEWS_REVISION)_model_%.sdc $(VIEWS_ODB) flow/views_liberty.tcl
 	set -o pipefail; VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$< \
-	  VIEWS_SDC=$(VIEWS_WORK)/$(VIEWS_REVISION)_model.sdc VIEWS_LIBERTY=$@ VIEWS_WORK=$(VIEWS_WORK) \
+	  VIEWS_SDC=$(VIEWS_WORK)/$(VIEWS_REVISION)_model_$*.sdc VIEWS_LIBERTY=$@ VIEWS_WORK=$(VIEWS_WORK) \
 	  $(VIEWS_OPENROAD) flow/views_liberty.tcl | tee $(VIEWS_WORK)/liberty_$*.log
 
 # Pin order, in the views and as the committed copy
@@ -141,24 +144,31 @@ views-tests: $(VIEWS_FILES)
 	  $(VIEWS_OPENROAD) scripts/pin_order.tcl
 	rm -rf $(VIEWS_TESTS)/sdc
 	mkdir -p $(VIEWS_TESTS)/sdc
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF_STEM=$(VIEWS_STEM) VIEWS_SOURCE_SDC=tests/cases/views_sdc_helper_clock.sdc \
+	VIEWS_CORNER=slow_1p08V_125C VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_STEM)_slow_1p08V_125C.spef \
+	  VIEWS_SOURCE_SDC=tests/cases/views_sdc_helper_clock.sdc \
 	  VIEWS_SDC=$(VIEWS_TESTS)/sdc/helper_clock.sdc VIEWS_SDC_VARS= $(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/sdc/helper_clock.log \
 	  'FLW-0987.*at_mean_arrival' $(VIEWS_OPENROAD) flow/views_sdc.tcl
 	test ! -e $(VIEWS_TESTS)/sdc/helper_clock.sdc
-	sed -f tests/cases/views_sdc_budget.sed $(VIEWS_STEM)_func.sdc > $(VIEWS_TESTS)/sdc/$(VIEWS_REVISION)_func.sdc
-	! cmp -s $(VIEWS_STEM)_func.sdc $(VIEWS_TESTS)/sdc/$(VIEWS_REVISION)_func.sdc
+	sed -f tests/cases/views_sdc_budget.sed $(VIEWS_STEM)_func_slow_1p08V_125C.sdc > $(VIEWS_TESTS)/sdc/$(VIEWS_REVISION)_func_slow_1p08V_125C.sdc
+	! cmp -s $(VIEWS_STEM)_func_slow_1p08V_125C.sdc $(VIEWS_TESTS)/sdc/$(VIEWS_REVISION)_func_slow_1p08V_125C.sdc
 	set -o pipefail; $(VIEWS_SDC_TEST) VIEWS_SDC=$(VIEWS_SDC_STEM)_func.sdc VIEWS_SDC_ROLE=source VIEWS_SDC_VARS="$(VIEWS_SDC_VARS)" \
 	  VIEWS_SLACKS=$(VIEWS_TESTS)/sdc/source.tsv $(VIEWS_OPENROAD) flow/views_sdc_check.tcl | tee $(VIEWS_TESTS)/sdc/source.log
-	$(VIEWS_SDC_TEST) VIEWS_SDC=$(VIEWS_TESTS)/sdc/$(VIEWS_REVISION)_func.sdc VIEWS_SDC_ROLE=written \
+	$(VIEWS_SDC_TEST) VIEWS_SDC=$(VIEWS_TESTS)/sdc/$(VIEWS_REVISION)_func_slow_1p08V_125C.sdc VIEWS_SDC_ROLE=written \
 	  VIEWS_SLACKS=$(VIEWS_TESTS)/sdc/budget.tsv VIEWS_SLACKS_REFERENCE=$(VIEWS_TESTS)/sdc/source.tsv \
 	  $(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/sdc/budget.log 'FAIL, func slow_1p08V_125C smp_valid setup slack' \
+	  $(VIEWS_OPENROAD) flow/views_sdc_check.tcl
+	bash tests/cases/views_sdc_other_corner.sh $(VIEWS_STEM)_func_slow_1p08V_125C.sdc \
+	  $(VIEWS_STEM)_func_fast_1p32V_m40C.sdc $(VIEWS_TESTS)/sdc/other_corner.sdc
+	$(VIEWS_SDC_TEST) VIEWS_SDC=$(VIEWS_TESTS)/sdc/other_corner.sdc VIEWS_SDC_ROLE=written \
+	  VIEWS_SLACKS=$(VIEWS_TESTS)/sdc/other_corner.tsv VIEWS_SLACKS_REFERENCE=$(VIEWS_TESTS)/sdc/source.tsv \
+	  $(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/sdc/other_corner.log 'FAIL, func slow_1p08V_125C smp_valid setup slack' \
 	  $(VIEWS_OPENROAD) flow/views_sdc_check.tcl
 	rm -rf $(VIEWS_TESTS)/unconstrained
 	mkdir -p $(VIEWS_TESTS)/unconstrained
 	ln -s $(abspath $(VIEWS_STEM).odb) $(VIEWS_TESTS)/unconstrained/$(VIEWS_REVISION).odb
 	ln -s $(abspath $(VIEWS_STEM)_slow_1p08V_125C.spef) $(VIEWS_TESTS)/unconstrained/$(VIEWS_REVISION)_slow_1p08V_125C.spef
-	sed -f tests/cases/io_paths_unconstrained.sed $(VIEWS_STEM)_func.sdc > $(VIEWS_TESTS)/unconstrained/$(VIEWS_REVISION)_func.sdc
-	! cmp -s $(VIEWS_STEM)_func.sdc $(VIEWS_TESTS)/unconstrained/$(VIEWS_REVISION)_func.sdc
+	sed -f tests/cases/io_paths_unconstrained.sed $(VIEWS_STEM)_func_slow_1p08V_125C.sdc > $(VIEWS_TESTS)/unconstrained/$(VIEWS_REVISION)_func_slow_1p08V_125C.sdc
+	! cmp -s $(VIEWS_STEM)_func_slow_1p08V_125C.sdc $(VIEWS_TESTS)/unconstrained/$(VIEWS_REVISION)_func_slow_1p08V_125C.sdc
 	$(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/unconstrained/io_paths.log 'Group spectrum: no constrained setup path' \
 	  taskset -c $(VIEWS_CPUS) python3 scripts/io_paths.py $(VIEWS_REVISION)=$(VIEWS_TESTS)/unconstrained \
 	  --out $(VIEWS_TESTS)/unconstrained/io_paths.rst --work $(VIEWS_TESTS)/unconstrained/work \
@@ -168,7 +178,7 @@ views-tests: $(VIEWS_FILES)
 	mkdir -p $(VIEWS_TESTS)/copied
 	ln -s $(abspath $(VIEWS_STEM).odb) $(VIEWS_TESTS)/copied/$(VIEWS_REVISION).odb
 	ln -s $(abspath $(VIEWS_STEM)_slow_1p08V_125C.spef) $(VIEWS_TESTS)/copied/$(VIEWS_REVISION)_slow_1p08V_125C.spef
-	cp $(VIEWS_SDC_STEM)_func.sdc $(VIEWS_TESTS)/copied/$(VIEWS_REVISION)_func.sdc
+	cp $(VIEWS_SDC_STEM)_func.sdc $(VIEWS_TESTS)/copied/$(VIEWS_REVISION)_func_slow_1p08V_125C.sdc
 	$(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/copied/io_paths.log 'is not a written SDC of make views' \
 	  taskset -c $(VIEWS_CPUS) python3 scripts/io_paths.py $(VIEWS_REVISION)=$(VIEWS_TESTS)/copied \
 	  --out $(VIEWS_TESTS)/copied/io_paths.rst --work $(VIEWS_TESTS)/copied/work --modes func --corners slow_1p08V_125C
@@ -183,7 +193,7 @@ views-tests: $(VIEWS_FILES)
 	  VIEWS_OUT=$(VIEWS_TESTS)/stale/views VIEWS_RESULTS=$(VIEWS_TESTS)/stale/results
 	$(VIEWS_EXPECT) views-tests $(VIEWS_TESTS)/driver/liberty.log 'FLW-0962.*still sets a driving cell' \
 	  env VIEWS_CORNER=fast_1p32V_m40C VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_STEM)_fast_1p32V_m40C.spef \
-	  VIEWS_SDC=$(VIEWS_STEM)_$(VIEWS_MODEL_MODE).sdc VIEWS_LIBERTY=$(VIEWS_TESTS)/driver/driver.lib \
+	  VIEWS_SDC=$(VIEWS_STEM)_$(VIEWS_MODEL_MODE)_fast_1p32V_m40C.sdc VIEWS_LIBERTY=$(VIEWS_TESTS)/driver/driver.lib \
 	  VIEWS_WORK=$(VIEWS_TESTS)/driver $(VIEWS_OPENROAD) flow/views_liberty.tcl
 	test ! -e $(VIEWS_TESTS)/driver/driver.lib
 	@echo "views-tests: PASS, the views, their check, the SDCs, the pin order and the I/O paths rejected their bad inputs"

@@ -26,7 +26,9 @@ foreach corner $corners {
   lappend views ${revision}_$corner.lib ${revision}_$corner.spef
 }
 foreach mode $modes {
-  lappend views ${revision}_$mode.sdc
+  foreach corner $corners {
+    lappend views ${revision}_${mode}_$corner.sdc
+  }
 }
 set present {}
 foreach view $views {

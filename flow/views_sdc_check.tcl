@@ -7,10 +7,8 @@ set spef_file $::env(VIEWS_SPEF)
 set sdc_file $::env(VIEWS_SDC)
 set role $::env(VIEWS_SDC_ROLE)
 set slacks_file $::env(VIEWS_SLACKS)
-# Allow 2 ps, since one reference pin serves all three corners in the
-# written SDC. On the base layout of the rebuild of 95ff43c, no clk
-# register lay within 1.35 ps of the mean arrival at both slow and fast.
-set tolerance 0.002
+# Allow 0.1 ps, since write_sdc rounds each delay to 0.1 ps
+set tolerance 0.0001
 
 if {$role ni {source written}} {
   utl::error FLW 990 "VIEWS_SDC_ROLE is '$role', not source or written."
@@ -101,5 +99,5 @@ if {$failures} {
   puts "views_sdc_check: FAIL, $failures of [expr {2 * [dict size $slacks]}] slacks of $mode at $corner differ by more than [expr {$tolerance * 1e3}] ps"
   exit 1
 }
-puts [format "views_sdc_check: PASS, %s %s, %d slacks within %.0f ps of the source's, largest difference %.3f ps" \
+puts [format "views_sdc_check: PASS, %s %s, %d slacks within %.1f ps of the source's, largest difference %.3f ps" \
   $mode $corner [expr {2 * [dict size $slacks]}] [expr {$tolerance * 1e3}] [expr {$largest * 1e3}]]

@@ -39,7 +39,7 @@ def parse_revision(text):
 def run_session(revision, folder, mode, corner, work):
     odb = folder / f"{revision}.odb"
     spef = folder / f"{revision}_{corner}.spef"
-    sdc = folder / f"{revision}_{mode}.sdc"
+    sdc = folder / f"{revision}_{mode}_{corner}.sdc"
     for needed in (odb, spef, sdc):
         if not needed.is_file() or needed.stat().st_size == 0:
             fail(f"{revision}: no {needed}")
@@ -141,7 +141,7 @@ def write_table(out, revisions, modes, corners, results, source):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("revisions", nargs="+", metavar="REVISION=FOLDER",
-                        help="a revision and its views folder, with REVISION.odb, REVISION_CORNER.spef and REVISION_MODE.sdc")
+                        help="a revision and its views folder, with REVISION.odb, REVISION_CORNER.spef and REVISION_MODE_CORNER.sdc")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])

@@ -26,7 +26,10 @@ it, so `make signoff` failed and the commit is not released
   before the tree; it has not been built through the flow yet;
 - the check of the hand-off SDCs, at the slow corner in both modes of both
   revisions: the written SDC times the ports up to 2.5 ps away from the
-  source SDC, against 2 ps. Not mended yet.
+  source SDC, against 2 ps. The views now hold one SDC for each mode and
+  corner, each written with that corner alone. On the base layout of
+  commit 4c0bfbf all twelve time every port exactly as the source does
+  (0.000 ps); the full build has not run them yet.
 
 Every other check that ran passed, on both revisions. The base's bad-input
 tests of the views did not run, since they follow the SDC check.
@@ -223,12 +226,11 @@ Closure with margin rests on these changes, each with its record in
 - The final layout has 197 balance buffers, against 123 in release
   1.0, since the new gates add small branches that are padded to the
   latest one.
-- The hand-off SDC of each mode names one reference register for all three
-  corners, while the sign-off picks the register per corner
-  (`doc/integration.rst`, section Mode SDCs). On release 1.0 that moved the
-  port slacks by up to 1.43 ps; on commit 4c0bfbf by up to 2.5 ps at the
-  slow corner, which fails the views' check of 2 ps. A written SDC per
-  corner, or a reference that follows the corner, is the fix in view.
+- The hand-off SDCs of commit 4c0bfbf named one reference register for all
+  three corners, while the sign-off picks the register per corner, and
+  timed the ports up to 2.5 ps away from the source at the slow corner.
+  The views now have an SDC for each mode and corner (`doc/integration.rst`,
+  section Mode SDCs), and the check's tolerance is 0.1 ps.
 - `scripts/clock_report.py` reports the registers at ports as a spread from
   their own mean arrival but judges no limit on it. The sign-off judges
   that skew against its limit and passes it.
