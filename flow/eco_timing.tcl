@@ -91,6 +91,12 @@ if {[llength $chained]} {
 }
 step_done "chain removal"
 
+# Buffer the far loads of the nets that the route left with an antenna
+# violation. The check reads the detailed wires only before the global
+# route below, since it then reads global routes in their place.
+source [file join [file dirname [info script]] eco_antenna.tcl]
+step_done "antenna buffers"
+
 # Route the block globally and let the router follow the repair. Buffer
 # removal, above and in the clock balance, comes first. The incremental
 # router joins the routes of the two nets that a removal merges at the
