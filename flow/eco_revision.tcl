@@ -263,6 +263,15 @@ lassign [count_changes] added resized removed moved
 puts "eco_revision: $added cells added, $resized resized, $removed removed, $moved moved after legalization"
 step_done "legalization"
 
+# Give each tie load that the legalization took beyond reach a tie of its
+# own, as the tree stage does
+source [file join [file dirname [info script]] tie_loads.tcl]
+if {[reach_ties 35.0 eco_revision_tie_reach] > 0} {
+  global_connect
+  eco_legalize
+}
+step_done "tie reach"
+
 # Release the holds and reroute the changed nets and the moved pins' nets
 foreach net [$block getNets] {
   $net setDoNotTouch 0

@@ -169,6 +169,16 @@ puts "eco_timing: $added cells added, $resized resized, $removed removed"
 eco_legalize
 step_done "legalization"
 
+# Give each tie load that the legalization took beyond reach a tie of its
+# own, as the tree stage does. On the build of commit b9b6ef5 an upsized
+# flop of bank_read_address[12] moved to 50.6 um from its tie.
+source [file join [file dirname [info script]] tie_loads.tcl]
+if {[reach_ties 35.0 eco_tie_reach] > 0} {
+  global_connect
+  eco_legalize
+}
+step_done "tie reach"
+
 # Reroute the nets whose pins changed, moved or were swapped. A net that
 # buffer removal merged keeps the wires of one side only, and counts as
 # changed since it gained the other side's pins.
