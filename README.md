@@ -22,14 +22,22 @@ it, so `make signoff` failed and the commit is not released
 
 - the tie check, on both final layouts: 9 `sg13g2_tiehi` and 3
   `sg13g2_tielo` loads lie 47 to 51 um from their tie, against the 45 um
-  that the rule allows. Commit 5a5d237 changes the step that mends this
-  before the tree; it has not been built through the flow yet;
+  that the rule allows;
 - the check of the hand-off SDCs, at the slow corner in both modes of both
   revisions: the written SDC times the ports up to 2.5 ps away from the
-  source SDC, against 2 ps. The views now hold one SDC for each mode and
-  corner, each written with that corner alone. On the base layout of
-  commit 4c0bfbf all twelve time every port exactly as the source does
-  (0.000 ps); the full build has not run them yet.
+  source SDC, against 2 ps.
+
+The later commits mend both, and the next clean `make signoff`
+is to judge them. The tree stage gives each load beyond 35 um of its shared
+tie a tie of its own and fixes every tie in place, and both ECOs do the
+same after their legalization. The views hold one SDC for each mode and
+corner, each written with that corner alone; on the base layout of commit
+4c0bfbf all twelve time every port exactly as the source does. The timing
+ECO also buffers the far loads of a net that the route leaves with an
+antenna violation that diodes cannot mend. On a build of these changes
+from run I1's placement, the timing ECO left no antenna violation and
+sign-off's `antenna` check passed; its tie check found one load at
+50.6 um after the ECO, which led to the ECOs' tie step.
 
 Every other check that ran passed, on both revisions. The base's bad-input
 tests of the views did not run, since they follow the SDC check.
@@ -199,11 +207,9 @@ Closure with margin rests on these changes, each with its record in
 
 ## Open items
 
-- The tie check fails on 12 loads of commit 4c0bfbf (47 to 51 um against
-  45 um). Commit 5a5d237 reaches every load beyond 35 um before the tree
-  and fixes every tie in place; on commit a2d1161's placement the check
-  then passed with the farthest load at 37.1 um, but no full build has
-  run it yet.
+- The tie check failed on 12 loads of commit 4c0bfbf (47 to 51 um against
+  45 um). The tree stage's and the ECOs' tie steps of commit 69b3c1c have
+  not yet been judged by a clean build.
 - Setup is met by +0.222 ns, against the aim of +0.2 ns. The worst
   paths are the reads of working bank 1 into the crossbar's `bank_data`,
   whose registers now keep their load condition in front of them. Release
