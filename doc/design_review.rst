@@ -268,8 +268,9 @@ The cases P1 to P14 are its findings.
        tie nets.
      - low
      - Loads that legalization moves beyond 35 um get a tie of their own
-       before the tree, every tie is then fixed in place, and the rule is
-       checked to 45 um on the final layout.
+       before the tree and again after each ECO's legalization, every tie
+       is fixed in place before the tree, and the rule is checked to 45 um
+       on the final layout.
      - ``make check-ties`` after global placement and on the final layout;
        ``make test-ties``
    * - P14

@@ -576,9 +576,11 @@ placement the rule left 1,173 tie cells.
 Detailed placement then moves some loads away from their tie. Before the
 clock tree, a load farther than 35 um from its tie gets a tie of its own
 beside it, and every tie cell is fixed in place, so that later
-legalization moves only the loads. The final layout is checked to 45 um.
-On the placement of commit a2d1161 this gave 308 more tie cells, 1,487 in
-all, with the farthest load at 37 um.
+legalization moves only the loads. Both ECOs do the same for the loads
+that their own legalization moves, since an upsized flop can move 10 um
+or more. The final layout is checked to 45 um. On the placement of commit
+a2d1161 this gave 308 more tie cells, 1,487 in all, with the farthest load
+at 37 um.
 
 Scan
 ----

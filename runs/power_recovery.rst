@@ -186,6 +186,50 @@ failed on 12 loads at 47 to 51 um, against 45 um, since the legalization
 after the reach step had moved them or their ties; commit 5a5d237 mends
 the step but has not been built through the flow.
 
+Ties and antennas on the full build
+-----------------------------------
+
+Run J1 built the tie step of commit 5a5d237 from I1's ``3_place.odb``
+(``make cts route final eco-stage`` and the ECO revision's stage, 8 and 7
+threads). The tree stage gave 308 loads a tie of their own and fixed all
+1,487 ties in place, and the tie check then read every load within
+37.1 um at the tree stage and 42.2 um after routing. Two misses remained.
+
+The route left one antenna violation that its five rounds of diodes did
+not mend. Net ``capture_read_data3[4]`` runs 696 um of Metal2 from the
+scan input of ``capture_read_data3[0]`` to a multiplexer far south, and
+joins the flop's output only on Metal3::
+
+  Pin:   u_capture.capture_read_data3\[0\]$_DFFE_PP_/SCD (sg13g2_sdfrbpq_1)
+    Layer: Metal2
+      Cumulative area ratio:  618.97
+      Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+The router joined each new diode to the Metal3 side, where it protects
+nothing. The timing ECO now checks the detailed wires before its global
+route and gives each violating net a buffer beside its driver for the
+loads over 100 um away (``flow/eco_antenna.tcl``). The net's two diodes
+beside the far multiplexer go with them, since the net kept its long
+Metal2 to them on the first try. With both, one round of diodes after
+the ECO's reroute left no violation, and the sign-off's ``antenna`` check
+passed.
+
+The timing ECO then upsized a flop of ``bank_read_address[12]``, and its
+legalization moved the flop to 50.6 um from its tie. The same flop was
+one of the 12 misses of commit 4c0bfbf. Both ECOs now give each load
+beyond 35 um a tie of its own after their legalization
+(``flow/tie_loads.tcl``, shared with the tree stage)::
+
+  Tie reach: 21 loads got a tie of their own
+  tie_check: sg13g2_tiehi: 1162 cells, 4446 constant pins, largest fanout 8, farthest load 34.93 um
+  tie_check: sg13g2_tielo: 346 cells, 2086 constant pins, largest fanout 8, farthest load 34.98 um
+
+Only the upsized flop needed one. The other 20 lay 35.0 to 42.2 um from
+their ties (9 SRAM pins, 11 flop resets), where the legalization after the
+tree stage's reach had left them. The final layout is checked to 45 um, but
+the step reaches every load beyond 35 um, not only those that the ECO
+moved, so each of the 20 costs a tie cell for nothing.
+
 What failed or was left out
 ---------------------------
 
