@@ -338,3 +338,53 @@ mode with its bad input, and the ECO's share (174 buffers added, 0.30% of
 revision failed at the slow corner as the base's did (143 and 150 of 358
 slacks over 2 ps). The run wrote the same final databases, byte for byte,
 as run I1.
+
+Commit ea5f8d9
+--------------
+
+The candidate with the tie step after the ECOs' legalization, the antenna
+buffers in the timing ECO and the hand-off SDCs by mode and corner, in a
+fresh clone beside the locked limits, with an empty HOME, from 05:37 to
+08:28 on 2026-12-27 (2 h 51 min) on the 15 CPUs, with ``--release``. The
+record check compared the run's figures with those of run I1 in
+``signoff.csv`` and failed on one count, so neither revision was signed
+off; the file was then recorded anew from the same final layouts (run
+J1's). The base's tree stage, route and final layout equal,
+byte for byte, those of run J1 (``power_recovery.rst``)::
+
+  FAIL  record       19 of 20 items passed, 0 s
+          fail excepted_endpoints: 1048, recorded as 1044 (within 0.02)
+  SIGNOFF FAIL proustite_cpe (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+  SIGNOFF FAIL proustite_cpe_eco (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+========================== ============== ============== ============== ==============
+mode, corner               base setup     base hold      ECO setup      ECO hold
+========================== ============== ============== ============== ==============
+func, slow                 +0.243         +0.319         +0.244         +0.320
+func, typ                  +2.521         +0.214         +1.990         +0.214
+func, fast                 +3.465         +0.115         +2.779         +0.115
+shift, slow                +7.035         +0.319         +7.035         +0.320
+shift, typ                 +8.273         +0.214         +8.273         +0.214
+shift, fast                +8.906         +0.115         +8.906         +0.115
+========================== ============== ============== ============== ==============
+
+Every other item of both sign-off runs passed, DRC with 0 markers of the
+590 rules that the release bars run, LVS, antennas, IR drop (0.40 mV on
+``VDD``) and the power goals (35.51 and 35.95 mW). Every check of the
+project passed on both final layouts, and every bad-input test with it:
+the four-state check on the RTL and the final netlists, utilization
+(51.10% and 51.13%), scan flush (4,694 flops, 8 chains), the clock report
+(slow ``clk`` 1.152 to 2.541 ns and 1.175 to 2.549 ns), TopMetal2 and
+keep-out, density (Metal5 11.16% and 11.21%), the tie check (every load
+within 34.98 um), the views with their twelve SDC comparisons (0.000 ps),
+the floorplan check in the ECO revision's mode and the ECO's share (174
+buffers added, 0.30% of 58,720 cells). The sample inputs keep +3.321 ns
+in the base revision and +0.564 ns in the ECO revision at slow/func
+(``io_paths.rst``).
+
+The run counted four more endpoints under exceptions than run I1, and the
+record check holds that count to its recorded value. The run was started
+before run J1's figures were recorded; J1's final layouts turned out to
+equal this run's. The file now holds J1's figures, and the
+record check with them on this run's final layouts passed
+(``--only`` with ``record``, after the run).

@@ -230,6 +230,34 @@ tree stage's reach had left them. The final layout is checked to 45 um, but
 the step reaches every load beyond 35 um, not only those that the ECO
 moved, so each of the 20 costs a tie cell for nothing.
 
+J1's tree stage, route and both final layouts equal, byte for byte, those
+of the clean ``make signoff`` of commit ea5f8d9 (``clean_rebuilds.rst``),
+whose sign-off figures follow. The power groups and the clock network are
+read on J1 as in the table above.
+
+================================= ============ ============ ============
+figure (sign-off)                 1.0          4c0bfbf      ea5f8d9
+================================= ============ ============ ============
+power                             46.55 mW     35.59 mW     35.51 mW
+clock network                     12.85 mW     5.83 mW      5.74 mW
+flops                             11.54 mW     7.98 mW      7.99 mW
+logic                             7.42 mW      7.19 mW      7.19 mW
+SRAMs                             14.74 mW     14.59 mW     14.59 mW
+setup WNS, slow/func              +0.255 ns    +0.222 ns    +0.243 ns
+hold WNS, fast                    +0.064 ns    +0.078 ns    +0.115 ns
+clock-pin slew, typ               71.5 ps      88.2 ps      99.96 ps
+placed cells                      60,039       58,473       58,720
+standard-cell area                848,522 um2  818,144 um2  819,697 um2
+tie cells                         6,532        1,213        1,508
+balance buffers                   123          197          165
+================================= ============ ============ ============
+
+The 295 more ties take 2,142 um2 (7.26 um2 each), and the standard-cell
+area is 1,553 um2 above 4c0bfbf's. The clock network by level on J1: trunk and taps
+39 cells 0.761 mW, gates 49 cells 0.123 mW, balance 165 cells 0.448 mW,
+tree 726 cells 3.193 mW, leaves 416 cells 1.025 mW, dummy loads 400 cells
+0.161 mW, sink and SRAM buffers 35 cells 0.033 mW, 5.743 mW in all.
+
 What failed or was left out
 ---------------------------
 

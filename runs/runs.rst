@@ -343,3 +343,23 @@ standard cell area without the macros.
      - 0
      - 818,144 (ECO revision 820,713)
      - clean_rebuilds.rst
+   * - 2026-12-27
+     - gated RTL, tie step of commit 5a5d237 and ECO of commit ea5f8d9, run J1
+     - tree stage from I1's placement to both final layouts; tie check, antenna and views passed; 35.51 mW
+     - 0.243
+     - 0.0
+     - 0.115
+     - 0
+     - 0
+     - 819,697 (ECO revision 822,282)
+     - power_recovery.rst
+   * - 2026-12-27
+     - gated RTL, commit ea5f8d9
+     - clean make signoff (2 h 51 min); both sign-off runs failed only the record check, 1,048 excepted endpoints against 1,044 recorded; every project check passed on both final layouts
+     - 0.243
+     - 0.0
+     - 0.115
+     - 0
+     - 0
+     - 819,697 (ECO revision 822,282)
+     - clean_rebuilds.rst

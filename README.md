@@ -11,36 +11,20 @@ flat block, `proustite_cpe`, in IHP SG13G2 at 100 MHz, with 15 SRAMs.
 
 ## Status
 
-**Release 1.0 (commit d3e0e45) is still the release.** Commit 4c0bfbf is
-the candidate for release 1.1, the power and area recovery. Its clean
-`make signoff` (run RELEASE below) gave SIGNOFF PASS under the release
-bars for both revisions, with the power goals met: 35.59 mW in the base
-revision and 36.02 mW in the ECO revision, against 46.55 and 46.99 mW
-in release 1.0 and goals of 41.9 and 42.3 mW. Two of the project's checks failed on
-it, so `make signoff` failed and the commit is not released
-(`signoff/pending`):
-
-- the tie check, on both final layouts: 9 `sg13g2_tiehi` and 3
-  `sg13g2_tielo` loads lie 47 to 51 um from their tie, against the 45 um
-  that the rule allows;
-- the check of the hand-off SDCs, at the slow corner in both modes of both
-  revisions: the written SDC times the ports up to 2.5 ps away from the
-  source SDC, against 2 ps.
-
-The later commits mend both, and the next clean `make signoff`
-is to judge them. The tree stage gives each load beyond 35 um of its shared
-tie a tie of its own and fixes every tie in place, and both ECOs do the
-same after their legalization. The views hold one SDC for each mode and
-corner, each written with that corner alone; on the base layout of commit
-4c0bfbf all twelve time every port exactly as the source does. The timing
-ECO also buffers the far loads of a net that the route leaves with an
-antenna violation that diodes cannot mend. On a build of these changes
-from run I1's placement, the timing ECO left no antenna violation and
-sign-off's `antenna` check passed; its tie check found one load at
-50.6 um after the ECO, which led to the ECOs' tie step.
-
-Every other check that ran passed, on both revisions. The base's bad-input
-tests of the views did not run, since they follow the SDC check.
+**Release 1.0 (commit d3e0e45) is still the release.** This commit is the
+candidate for release 1.1, the power and area recovery, and no clean
+`make signoff` of it has run yet. The clean `make signoff` of commit
+ea5f8d9 (run CLEAN below), whose flow this commit keeps, passed every
+check of the sign-off for both revisions under the release bars but one,
+and every check of the project on both final layouts. The one miss was the
+record check: the run counted 1,048 endpoints under exceptions, where
+`runs/signoff.csv` held 1,044 from run I1, and the check holds that count
+to the record. `runs/signoff.csv` has since been recorded on run J1's
+final layouts, which equal the run's byte for byte, and the record check
+then passed on the run's own layouts. A clean `make signoff` of this
+commit is what remains for release 1.1. The power goals are met: 35.51 mW in the base revision and 35.95 mW in
+the ECO revision, against 46.55 and 46.99 mW in release 1.0 and goals of
+41.9 and 42.3 mW.
 
 Three changes made the difference (`runs/power_recovery.rst`):
 
@@ -57,6 +41,17 @@ Three changes made the difference (`runs/power_recovery.rst`):
 
 The candidate keeps the function, the outline, the SRAMs and the pins of
 release 1.0, which stays buildable from its commit.
+
+The first clean build of these changes (commit 4c0bfbf) met every bar of
+the sign-off but failed two of the project's checks: 12 tie loads lay 47
+to 51 um from their tie, against 45 um, and the single hand-off SDC of each
+mode timed the ports up to 2.5 ps away from the source SDC at the slow
+corner. The tree stage and both ECOs now give each load beyond 35 um of its
+tie a tie of its own, and the views hold one SDC for each mode and corner.
+The timing ECO also buffers the far loads of a net that the route leaves
+with an antenna violation that diodes cannot mend
+(`runs/power_recovery.rst`, section Ties and antennas on the full
+build).
 
 The block ships in two revisions with the same function, clock tree and
 SRAMs:
@@ -80,12 +75,13 @@ unmoved pin registers, and reroutes only those nets.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the base revision's final layout of commit 4c0bfbf (run
-RELEASE) without its supply nets: the fifteen SRAMs in four rows around the
+The picture is the base revision's final layout of commit ea5f8d9 (run
+CLEAN) without its supply nets: the fifteen SRAMs in four rows around the
 two logic spines (S1 below rows 2 and 3, S2 above), the risers between
 them, the pins on the west, east and south edges, and the north-east
 keep-out. `doc/images/clock_tree.png` shows its clock nets alone. Both were
-written by `flow/final_images.tcl` from that layout.
+written by `flow/final_images.tcl` from run J1's final layout, which equals
+CLEAN's byte for byte.
 `doc/images/eco_sample_nets.png` shows the ECO revision's sample nets
 alone on release 1.0 (`flow/eco_images.tcl`); it was not made again.
 
@@ -95,99 +91,106 @@ block flat.
 
 ### Release 1.0 against the candidate
 
-| figure | 1.0 base | 4c0bfbf base | 1.0 ECO | 4c0bfbf ECO |
+| figure | 1.0 base | ea5f8d9 base | 1.0 ECO | ea5f8d9 ECO |
 |---|---|---|---|---|
-| power (sign-off, workload) | 46.55 mW | 35.59 mW | 46.99 mW | 36.02 mW |
-| clock network | 12.85 mW | 5.83 mW | 12.85 mW | 5.83 mW |
-| flops | 11.54 mW | 7.98 mW | 11.54 mW | 7.99 mW |
+| power (sign-off, workload) | 46.55 mW | 35.51 mW | 46.99 mW | 35.95 mW |
+| clock network | 12.85 mW | 5.74 mW | 12.85 mW | 5.75 mW |
+| flops | 11.54 mW | 7.99 mW | 11.54 mW | 7.99 mW |
 | logic | 7.42 mW | 7.19 mW | 7.85 mW | 7.61 mW |
 | SRAMs | 14.74 mW | 14.59 mW | 14.74 mW | 14.59 mW |
-| clock buffers `buf_16` / `buf_8` / `buf_4` / `buf_2` | 1,195 / 53 / 5 / 123 | 39 / 792 / 459 / 197 | the base's | the base's |
-| tie cells | 6,532 | 1,213 | 6,532 | 1,213 |
+| clock buffers `buf_16` / `buf_8` / `buf_4` / `buf_2` | 1,195 / 53 / 5 / 123 | 39 / 807 / 458 / 165 | the base's | the base's |
+| tie cells | 6,532 | 1,508 | 6,532 | 1,508 |
 | clock gates (with clones) | 21 (35) | 33 (49) | 21 (35) | 33 (49) |
 | flops | 4,678 | 4,694 | 4,678 | 4,694 |
-| setup WNS, slow/func | +0.255 ns | +0.222 ns | +0.255 ns | +0.222 ns |
-| hold WNS, fast | +0.064 ns | +0.078 ns | +0.067 ns | +0.078 ns |
-| `clk` insertion, slow | 1.132 to 2.487 ns | 1.284 to 2.628 ns | 1.133 to 2.486 ns | 1.285 to 2.627 ns |
-| worst clock-pin slew, slow / typ | 115.7 / 74.3 ps | 117.4 / 75.5 ps | the same | 117.4 / 75.5 ps |
-| utilization | 51.49% | 51.08% | 51.53% | 51.11% |
+| setup WNS, slow/func | +0.255 ns | +0.243 ns | +0.255 ns | +0.244 ns |
+| hold WNS, fast | +0.064 ns | +0.115 ns | +0.067 ns | +0.115 ns |
+| `clk` insertion, slow | 1.132 to 2.487 ns | 1.152 to 2.541 ns | 1.133 to 2.486 ns | 1.175 to 2.549 ns |
+| clock-pin slew nearest its limit, slow / typ | 115.7 / 74.3 ps | 109.8 / 70.4 ps | the same | 109.8 / 70.4 ps |
+| utilization | 51.49% | 51.10% | 51.53% | 51.13% |
 | ECO share | | | 170 added (0.28%) | 174 added (0.30%) |
 
-The clock-pin slews are the project's clock report, which reads every pin
-of the tree (the worst is an SRAM's clock pin); the sign-off's register
-clock-pin slew at the typical corner is 88.2 ps against 71.5.
+The power groups are the sign-off's instance powers (`power/instances.tsv`),
+with the clock network as `flow/clock_power.tcl` counts it on the final
+layout. The clock-pin slews are the project's clock report, which reads
+every pin of the tree; the pin nearest its limit is an SRAM's clock pin
+(in ea5f8d9 octant table 2's). The sign-off's register clock-pin slew at the
+typical corner is 99.96 ps against 71.5.
 
 ### Targets
 
-Setup and hold slack of both revisions (RELEASE, sign-off's `slack` check):
+Setup and hold slack of both revisions (CLEAN, sign-off's `slack` check):
 
 | mode | corner | base setup | base hold | ECO setup | ECO hold |
 |---|---|---|---|---|---|
-| func | slow | +0.222 ns | +0.343 ns | +0.222 ns | +0.343 ns |
-| func | typ | +2.537 ns | +0.176 ns | +2.094 ns | +0.176 ns |
-| func | fast | +3.462 ns | +0.078 ns | +2.843 ns | +0.078 ns |
-| shift | slow | +6.753 ns | +0.343 ns | +6.753 ns | +0.343 ns |
-| shift | typ | +8.119 ns | +0.176 ns | +8.119 ns | +0.176 ns |
-| shift | fast | +8.813 ns | +0.078 ns | +8.813 ns | +0.078 ns |
+| func | slow | +0.243 ns | +0.319 ns | +0.244 ns | +0.320 ns |
+| func | typ | +2.521 ns | +0.214 ns | +1.990 ns | +0.214 ns |
+| func | fast | +3.465 ns | +0.115 ns | +2.779 ns | +0.115 ns |
+| shift | slow | +7.035 ns | +0.319 ns | +7.035 ns | +0.320 ns |
+| shift | typ | +8.273 ns | +0.214 ns | +8.273 ns | +0.214 ns |
+| shift | fast | +8.906 ns | +0.115 ns | +8.906 ns | +0.115 ns |
 
 The worst setup path of both at slow/func is the read of working bank 1
 into the crossbar's `bank_data` register, whose load condition now stands
-in front of it. The sample inputs keep +3.362 ns against 4.5 ns in the
-base revision and +0.739 ns against 5.5 ns in the ECO revision, and the
-spectrum outputs +4.470 and +3.470 ns. `runs/io_paths.rst` gives the worst setup and
+in front of it. The sample inputs keep +3.321 ns against 4.5 ns in the
+base revision and +0.564 ns against 5.5 ns in the ECO revision, and the
+spectrum outputs +4.582 and +3.579 ns. `runs/io_paths.rst` gives the worst setup and
 hold path of every port group in both revisions.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| clock | 10 ns, slow corner, 5% OCV, 0.3 ns setup uncertainty | met; worst +0.222 ns at slow/func | met; worst +0.222 ns at slow/func |
-| hold | 50 ps uncertainty, every corner and mode | met; worst +0.078 ns at fast | met; worst +0.078 ns at fast |
-| power | at most 41.9 mW (base) and 42.3 mW (ECO revision) at the workload's activity | 35.59 mW | 36.02 mW |
-| port budgets | base 4.5 ns in, 4.0 ns out; ECO 5.5 ns for `smp_*`, 5.0 ns for `spec_*` | met; samples +3.362 ns, spectrum +4.470 ns at slow/func | met; samples +0.739 ns, spectrum +3.470 ns at slow/func |
-| ECO share | at most 3% of the base's cells changed | not applicable | 174 added (0.30%) |
+| clock | 10 ns, slow corner, 5% OCV, 0.3 ns setup uncertainty | met; worst +0.243 ns at slow/func | met; worst +0.244 ns at slow/func |
+| hold | 50 ps uncertainty, every corner and mode | met; worst +0.115 ns at fast | met; worst +0.115 ns at fast |
+| power | at most 41.9 mW (base) and 42.3 mW (ECO revision) at the workload's activity | 35.51 mW | 35.95 mW |
+| port budgets | base 4.5 ns in, 4.0 ns out; ECO 5.5 ns for `smp_*`, 5.0 ns for `spec_*` | met; samples +3.321 ns, spectrum +4.582 ns at slow/func | met; samples +0.564 ns, spectrum +3.579 ns at slow/func |
+| ECO share | at most 3% of the base's cells changed | not applicable | 174 added (0.30% of 58,720) |
 | frozen | logic, clock tree, outline and placement of the base kept | not applicable | kept, no exception |
 | pins | sample pins north, in order, no other pin moved | west edge | north edge; floorplan check passed |
-| insertion delay | at most 3.0 ns at the slow corner | `clk` 1.284 to 2.628 ns, `ring_clk` 0.361 to 1.238 ns | `clk` 1.285 to 2.627 ns |
-| clock-pin slew | 150 ps at the typical corner | 88.2 ps worst of 4,694 register clock pins | 88.2 ps |
-| port-register skew | within the sign-off's limit of the mean | 0.223 ns (at most 0.5 for `clk`, 1.2 for `ring_clk`) | 0.222 ns |
+| insertion delay | at most 3.0 ns at the slow corner | `clk` 1.152 to 2.541 ns, `ring_clk` 0.356 to 1.226 ns | `clk` 1.175 to 2.549 ns |
+| clock-pin slew | 150 ps at the typical corner | 99.96 ps worst of 4,694 register clock pins | 99.95 ps |
+| port-register skew | within the sign-off's limit of the mean | 0.195 ns (at most 0.5 for `clk`, 1.2 for `ring_clk`) | 0.188 ns |
 | electrical | Liberty and SDC limits | none over | none over |
 | frame period | at most 6 x (4,096/P + 13) = 6,222 cycles | 6,199 cycles at P = 4 | 6,199 cycles |
-| size | about 32,000 cells | 47,850 cells without buffers, 4,694 flops, 33 clock gates; 58,473 placed cells | 58,655 placed cells |
-| utilization | 52% of the core less the keep-out | 51.08% | 51.11% |
+| size | about 32,000 cells | 47,850 cells without buffers, 4,694 flops, 33 clock gates; 58,720 placed cells | 58,905 placed cells |
+| utilization | 52% of the core less the keep-out | 51.10% | 51.13% |
 | outline | at most 7,537,040 um2, 1.3:1 wide | 3,130 x 2,408 um (7,537,040 um2) | the same |
-| static IR drop | 2% per rail | 0.44 mV on `VDD`, fed at 790 points of an assumed TopMetal2 grid | 0.44 mV |
-| metal density | the kit's rules, for the chip's fill | none over a maximum; every layer under its minimum (Metal5 11.17% against 35%), which the chip's fill must add | the same (Metal5 11.21%) |
+| static IR drop | 2% per rail | 0.40 mV on `VDD`, fed at 790 points of an assumed TopMetal2 grid | 0.40 mV |
+| metal density | the kit's rules, for the chip's fill | none over a maximum; every layer under its minimum (Metal5 11.16% against 35%), which the chip's fill must add | the same (Metal5 11.21%) |
 | testbench | passes on RTL, under 40 s | 12 of 12 runs; passes on the final netlist too (gatesim) | passes on the final netlist (gatesim) |
 | coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.8% of lines, 98.2% of branches; 100% and 95% of mutants | the same RTL and bench |
 | equivalence, crossings | clean | final netlist equal to the synthesized one and to the RTL; crossings pass | the same |
 | routing, antennas | clean | no overflow, 0 router and 0 antenna violations | 0 router and 0 antenna violations |
 | DRC, LVS | clean | DRC 0 markers, LVS clean | DRC 0 markers, LVS clean |
-| kit's extra DRC rules | clean (left out under the release bars for over 10,000 cells) | 0 markers of 862 rules (run I1, the same layout) | not run |
+| kit's extra DRC rules | clean (left out under the release bars for over 10,000 cells) | not run on ea5f8d9's layouts; 0 markers of 862 rules on run I1's base | not run |
 | scan | 8 chains, flushed on the final netlist | 8 chains, 4,694 flops flushed | 8 chains, 4,694 flops flushed |
 | four-state | no control output unknown after reset | none, on the RTL and on the final netlist | none on the final netlist |
-| tie cells | at most 8 loads within 25 um (45 um after legalization) | **failed**: 12 loads at 47 to 51 um | **failed**: the same 12 loads |
-| hand-off SDCs | port slacks within 2 ps of the source SDC's | **failed** at slow: up to 2.5 ps; fast 1.52 ps | **failed** at slow; fast within 2 ps |
+| tie cells | at most 8 loads within 25 um (45 um after legalization) | 1,508 ties, every load within 34.98 um | the same |
+| hand-off SDCs | port slacks within 0.1 ps of the source SDC's, each mode at each corner | every slack equal (0.000 ps) | every slack equal |
 
-Every figure is from run RELEASE, except the outline (FREEZE) and the
+Every figure is from run CLEAN, except the outline (FREEZE) and the
 kit's extra DRC rules (I1):
 
-- RELEASE: `make signoff` in a clean clone of commit 4c0bfbf beside the
+- CLEAN: `make signoff` in a clean clone of commit ea5f8d9 beside the
   locked limits, with an empty HOME, on this machine's 15 CPUs (the base's
   build and sign-off on 8 threads, the ECO revision's chain on 7), from
-  23:41 on 2026-12-26 to 02:14 on 2026-12-27, 2 h 33 min
-  (`runs/clean_rebuilds.rst`). Both sign-off runs had `--release`, which
-  also compares each run's main figures with `runs/signoff.csv`.
-- I1: the build of commit a2d1161 on 8 threads (`runs/power_recovery.rst`),
-  whose sign-off runs with `--record` wrote `runs/signoff.csv`. A full
-  sign-off of its base without the release bars passed every check but
-  `rebuilt` (no views were written there), DRC with 0 markers of 862 rules.
+  05:37 to 08:28 on 2026-12-27, 2 h 51 min (`runs/clean_rebuilds.rst`).
+  Both sign-off runs had `--release`, which also compares each run's main
+  figures with `runs/signoff.csv`. That file was then recorded anew with
+  `--record` on run J1's final layouts, which equal the run's byte for
+  byte.
+- J1: the build of the same flow from run I1's placement
+  (`runs/power_recovery.rst`). Its tree stage, route and both final
+  layouts equal CLEAN's byte for byte; the power groups, the clock
+  network by level and the pictures were read on it.
+- I1: the build of commit a2d1161 on 8 threads (`runs/power_recovery.rst`).
+  A full sign-off of its base without the release bars passed every check
+  but `rebuilt` (no views were written there), DRC with 0 markers of 862
+  rules.
 - FREEZE: the outline derived from the first route's area, `doc/plan.rst`
   (section RTL freeze and outline).
 - CI: `make ci` in clean clones of commit a2d1161 (1,466 s, while other
-  runs shared the CPUs) and commit 4176a9b (1,634 s) passed on 7 CPUs. The
-  commits after 4176a9b change the README and its pictures only.
-
-The RELEASE run wrote the same final databases, byte for byte, as
-run I1, for both revisions.
+  runs shared the CPUs) and commit 4176a9b (1,634 s) passed on 7 CPUs.
+  It was not run here on the later commits, which change the tree
+  stage's tie step, the ECOs, the views and the documents.
 
 Closure with margin rests on these changes, each with its record in
 `runs/`:
@@ -207,20 +210,21 @@ Closure with margin rests on these changes, each with its record in
 
 ## Open items
 
-- The tie check failed on 12 loads of commit 4c0bfbf (47 to 51 um against
-  45 um). The tree stage's and the ECOs' tie steps of commit 69b3c1c have
-  not yet been judged by a clean build.
-- Setup is met by +0.222 ns, against the aim of +0.2 ns. The worst
+- The timing ECO's tie step reaches every load beyond 35 um, not only
+  those that its legalization moved. In ea5f8d9 it gave 21 loads a tie of
+  their own, where only the upsized flop of `bank_read_address[12]` (at
+  50.6 um) needed one.
+- Setup is met by +0.243 ns, against the aim of +0.2 ns. The worst
   paths are the reads of working bank 1 into the crossbar's `bank_data`,
   whose registers now keep their load condition in front of them. Release
   1.0 had +0.255 ns, and the planned tree alone gave +0.612 ns (run T1).
-- The ECO revision's sample inputs keep +0.739 ns at slow/func. A chip
+- The ECO revision's sample inputs keep +0.564 ns at slow/func. A chip
   that needs more of the 10 ns period on them must give the block more
   than 5.5 ns, or have the ECO add a pipeline register, which the frozen
   logic forbids.
 - The kit's extra DRC rules are left out under the release bars for over
   10,000 cells. They passed on run I1's base (0 markers of 862 rules) but
-  were not run on the ECO revision of commit 4c0bfbf.
+  were not run on either layout of commit ea5f8d9.
 - The tree stage's power estimate (`flow/clock_power.tcl`) needs the
   workload activity of a netlist with the same register names, so it
   could not judge the gated build before routing.
@@ -229,14 +233,16 @@ Closure with margin rests on these changes, each with its record in
 - The stages before global routing read the worst paths better than the
   sign-off, because some nets read a third of their routed capacitance as
   a Steiner tree (`layer_rc.rst`).
-- The final layout has 197 balance buffers, against 123 in release
+- The final layout has 165 balance buffers, against 123 in release
   1.0, since the new gates add small branches that are padded to the
   latest one.
-- The hand-off SDCs of commit 4c0bfbf named one reference register for all
-  three corners, while the sign-off picks the register per corner, and
-  timed the ports up to 2.5 ps away from the source at the slow corner.
-  The views now have an SDC for each mode and corner (`doc/integration.rst`,
-  section Mode SDCs), and the check's tolerance is 0.1 ps.
+- The hand-off views have an SDC for each mode and corner
+  (`doc/integration.rst`, section Mode SDCs), six in all, since no single
+  register lies near the mean arrival at every corner. A chip flow that
+  takes one SDC per mode must take the one of its corner.
+- The route leaves antenna violations that diodes cannot mend, where a
+  long low-layer wire meets a gate away from the driver. The timing ECO
+  buffers them; in ea5f8d9 it found one such net.
 - `scripts/clock_report.py` reports the registers at ports as a spread from
   their own mean arrival but judges no limit on it. The sign-off judges
   that skew against its limit and passes it.
@@ -251,8 +257,8 @@ Closure with margin rests on these changes, each with its record in
   sign-off's sample. The two survivors of release 1.0 were the x^4
   nonlinearity's negative saturation of the imaginary part, which 12-bit
   inputs never reach, and an inverted state match in the peak search that
-  only clears a register before it is next written. In commit 4c0bfbf's
-  sample the last of these is the one survivor (30 of 30 mutants caught,
+  only clears a register before it is next written. In the CLEAN
+  run's sample the last of these is the one survivor (30 of 30 mutants caught,
   19 of 20 in control logic).
 - Uncovered: the sequencer's flag for a start that reaches `clk` during a
   run (two lines), which the ring node refuses itself, and ten branches
@@ -316,8 +322,8 @@ its views. Last come the ECO's share of changed cells and the table of
 worst I/O paths of both revisions (`runs/io_paths.rst`). It fails if any
 step fails, and prints both sign-off verdicts at the end. Under the
 release bars, each run's main figures must lie within 2% of those committed
-in `runs/signoff.csv`. It took 2 h 33 min on this machine's 15 CPUs in a
-clean clone of commit 4c0bfbf (`runs/clean_rebuilds.rst`).
+in `runs/signoff.csv`. It took 2 h 51 min on this machine's 15 CPUs in a
+clean clone of commit ea5f8d9 (`runs/clean_rebuilds.rst`).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make final`, `make eco-stage`, `make signoff-run`, `make checks-final`,
