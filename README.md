@@ -188,9 +188,9 @@ kit's extra DRC rules (I1):
 - FREEZE: the outline derived from the first route's area, `doc/plan.rst`
   (section RTL freeze and outline).
 - CI: `make ci` in clean clones of commit a2d1161 (1,466 s, while other
-  runs shared the CPUs) and commit 4176a9b (1,634 s) passed on 7 CPUs.
-  It was not run here on the later commits, which change the tree
-  stage's tie step, the ECOs, the views and the documents.
+  runs shared the CPUs), commit 4176a9b (1,634 s) and commit 8a400f5
+  (1,406 s) passed on 7 CPUs. The commit after 8a400f5 changes this
+  README only.
 
 Closure with margin rests on these changes, each with its record in
 `runs/`:
