@@ -80,9 +80,9 @@ base revision of release 1.0 (commit d3e0e45) it is 1.132 to 2.487 ns for
 ``clk`` and 0.356 to 1.153 ns for ``ring_clk`` at the slow corner. The ECO
 revision keeps the base's clock tree, and reads 1.133 to 2.486 ns for
 ``clk``. With the planned tree buffers and the gates by register group of
-commit 4c0bfbf, the candidate for release 1.1, the base reads 1.284 to
-2.628 ns for ``clk`` and 0.361 to 1.238 ns for ``ring_clk``, and the ECO
-revision 1.285 to 2.627 ns for ``clk``.
+release 1.1 (commit 97fd0a8), the base reads 1.152 to 2.541 ns for ``clk``
+and 0.356 to 1.226 ns for ``ring_clk``, and the ECO revision 1.175 to
+2.549 ns for ``clk`` (the clean ``make signoff`` of that commit).
 
 Port budgets
 ------------
@@ -135,10 +135,9 @@ block.
 
 At the workload's activity (the bench's ``workload`` run, typical corner,
 extracted parasitics) the block of release 1.0 draws 46.6 mW, of which the
-SRAMs take 14.7 mW and the clock network 12.9 mW. The candidate for
-release 1.1 (commit 4c0bfbf) draws 35.6 mW in the base revision and
-36.0 mW in the ECO revision, with 5.8 mW in the clock network and
-14.6 mW in the SRAMs. The sign-off's static drop is
+SRAMs take 14.7 mW and the clock network 12.9 mW. Release 1.1 (commit
+97fd0a8) draws 35.5 mW in the base revision and 36.0 mW in the ECO
+revision, with 5.7 mW in the clock network and 14.6 mW in the SRAMs. The sign-off's static drop is
 0.40 mV (0.033%) on ``VDD`` and 0.37 mV on ``VSS`` at the worst point
 (the clean rebuild of commit 95ff43c by ``make signoff``). The TopMetal1
 straps cover 16.87% of the block, under the kit's minimum of 25%, so

@@ -360,7 +360,7 @@ byte for byte, those of run J1 (``power_recovery.rst``)::
 ========================== ============== ============== ============== ==============
 mode, corner               base setup     base hold      ECO setup      ECO hold
 ========================== ============== ============== ============== ==============
-func, slow                 +0.243         +0.319         +0.244         +0.320
+func, slow                 +0.243         +0.319         +0.243         +0.320
 func, typ                  +2.521         +0.214         +1.990         +0.214
 func, fast                 +3.465         +0.115         +2.779         +0.115
 shift, slow                +7.035         +0.319         +7.035         +0.320
@@ -388,3 +388,54 @@ before run J1's figures were recorded; J1's final layouts turned out to
 equal this run's. The file now holds J1's figures, and the
 record check with them on this run's final layouts passed
 (``--only`` with ``record``, after the run).
+
+Commit 97fd0a8, release 1.1
+---------------------------
+
+The same flow as commit ea5f8d9, whose later commits changed documents and
+run records only, ``runs/signoff.csv`` among them (recorded from run J1).
+``make signoff`` ran in a fresh clone beside the locked limits, with an
+empty HOME, from 09:27 to 12:26 on 2026-12-27 (2 h 59 min) on the 15 CPUs,
+with ``--release``, and exited 0:
+
+======================================= ===================
+step                                    finished
+======================================= ===================
+synthesis                               09:29
+placement with scan stitching and ties  09:38
+clock tree                              09:44
+routing, fill, base variant's GDS       10:47
+sign-off extraction, timing ECO, GDS    11:10 (ECO 15.5 min)
+ECO revision's stage and GDS            11:34
+base sign-off                           11:36 (DRC 1,304 s)
+ECO revision's sign-off                 12:01 (DRC 1,598 s)
+checks, views, ECO share, I/O paths     12:26
+======================================= ===================
+
+::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS proustite_cpe: 31 passed; not applicable: frozen, levels, faults
+  SIGNOFF PASS proustite_cpe_eco: 32 passed; not applicable: levels, faults
+
+The base, timing-ECO and ECO-revision final databases equal those of run
+J1 and of the run of ea5f8d9 byte for byte (md5), and KLayout's
+``strmcmp`` found the two final GDS files equal to J1's. Every figure that
+the record runs on J1's layouts reported equals this run's, but the
+bench's simulation time, and the slack table of the run of ea5f8d9 above
+holds for this run too (the ECO revision's slow/func setup is 0.243497 ns,
++0.243 ns rounded; earlier copies of that table read +0.244). Every project check passed on both final layouts, with
+every bad-input test: four-state, utilization (51.10% and 51.13%), scan
+flush (4,694 flops), the clock report (slow ``clk`` 1.152 to 2.541 ns and
+1.175 to 2.549 ns, ``ring_clk`` 0.356 to 1.226 ns), TopMetal2 and
+keep-out, density, ties (every load within 34.98 um), the supply feed
+points, the views with their twelve SDC comparisons (0.000 ps), the
+floorplan check in the ECO revision's mode and the ECO's share (174
+buffers, 0.30% of 58,720 cells). ``runs/io_paths.rst`` changed only in
+its commit line.
+
+The release bars run 590 DRC rules. The kit's extra rules ran afterwards,
+without the release bars, on run J1's final layouts
+(``signoff run signoff/proustite_cpe.toml -j 4 --only drc`` and the same
+with ``signoff/proustite_cpe_eco.toml`` and ``-j 3``, side by side with
+this run's base build): 862 rules, 0 markers, in 3,399 s and 4,211 s.

@@ -231,12 +231,14 @@ the step reaches every load beyond 35 um, not only those that the ECO
 moved, so each of the 20 costs a tie cell for nothing.
 
 J1's tree stage, route and both final layouts equal, byte for byte, those
-of the clean ``make signoff`` of commit ea5f8d9 (``clean_rebuilds.rst``),
-whose sign-off figures follow. The power groups and the clock network are
-read on J1 as in the table above.
+of the clean ``make signoff`` runs of commit ea5f8d9 and of commit 97fd0a8,
+release 1.1, whose flow is the same (``clean_rebuilds.rst``). The sign-off
+figures follow, from the run of 97fd0a8, which equal those of the run of
+ea5f8d9 and of J1. The power groups and the clock network are read on J1
+as in the table above.
 
 ================================= ============ ============ ============
-figure (sign-off)                 1.0          4c0bfbf      ea5f8d9
+figure (sign-off)                 1.0          4c0bfbf      1.1
 ================================= ============ ============ ============
 power                             46.55 mW     35.59 mW     35.51 mW
 clock network                     12.85 mW     5.83 mW      5.74 mW

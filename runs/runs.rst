@@ -363,3 +363,13 @@ standard cell area without the macros.
      - 0
      - 819,697 (ECO revision 822,282)
      - clean_rebuilds.rst
+   * - 2026-12-27
+     - gated RTL, commit 97fd0a8, release 1.1
+     - clean make signoff (2 h 59 min); SIGNOFF PASS under the release bars for both revisions, record matched; every project check passed; final databases equal run J1's
+     - 0.243
+     - 0.0
+     - 0.115
+     - 0
+     - 0
+     - 819,697 (ECO revision 822,282)
+     - clean_rebuilds.rst

@@ -11,20 +11,15 @@ flat block, `proustite_cpe`, in IHP SG13G2 at 100 MHz, with 15 SRAMs.
 
 ## Status
 
-**Release 1.0 (commit d3e0e45) is still the release.** This commit is the
-candidate for release 1.1, the power and area recovery, and no clean
-`make signoff` of it has run yet. The clean `make signoff` of commit
-ea5f8d9 (run CLEAN below), whose flow this commit keeps, passed every
-check of the sign-off for both revisions under the release bars but one,
-and every check of the project on both final layouts. The one miss was the
-record check: the run counted 1,048 endpoints under exceptions, where
-`runs/signoff.csv` held 1,044 from run I1, and the check holds that count
-to the record. `runs/signoff.csv` has since been recorded on run J1's
-final layouts, which equal the run's byte for byte, and the record check
-then passed on the run's own layouts. A clean `make signoff` of this
-commit is what remains for release 1.1. The power goals are met: 35.51 mW in the base revision and 35.95 mW in
-the ECO revision, against 46.55 and 46.99 mW in release 1.0 and goals of
-41.9 and 42.3 mW.
+**Release 1.1 is commit 97fd0a8**, the power and area recovery. A clean
+`make signoff` of it (run CLEAN below) gave SIGNOFF PASS under the release
+bars for both revisions, with the record check matching
+`runs/signoff.csv`, and every check of the project passed on both final
+layouts. The power goals are met: 35.51 mW in the base revision and
+35.95 mW in the ECO revision, against 46.55 and 46.99 mW in release 1.0
+and goals of 41.9 and 42.3 mW. The commits after 97fd0a8 change documents
+and run records only. Release 1.0 is commit d3e0e45 and stays buildable
+from it.
 
 Three changes made the difference (`runs/power_recovery.rst`):
 
@@ -39,8 +34,8 @@ Three changes made the difference (`runs/power_recovery.rst`):
 - Each tie cell serves up to 8 loads within 25 um, where each constant pin
   had one of its own.
 
-The candidate keeps the function, the outline, the SRAMs and the pins of
-release 1.0, which stays buildable from its commit.
+Release 1.1 keeps the function, the outline, the SRAMs and the pins of
+release 1.0.
 
 The first clean build of these changes (commit 4c0bfbf) met every bar of
 the sign-off but failed two of the project's checks: 12 tie loads lay 47
@@ -75,7 +70,7 @@ unmoved pin registers, and reroutes only those nets.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the base revision's final layout of commit ea5f8d9 (run
+The picture is the base revision's final layout of release 1.1 (run
 CLEAN) without its supply nets: the fifteen SRAMs in four rows around the
 two logic spines (S1 below rows 2 and 3, S2 above), the risers between
 them, the pins on the west, east and south edges, and the north-east
@@ -89,9 +84,9 @@ The block is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply: the sign-off already times the whole
 block flat.
 
-### Release 1.0 against the candidate
+### Release 1.0 against release 1.1
 
-| figure | 1.0 base | ea5f8d9 base | 1.0 ECO | ea5f8d9 ECO |
+| figure | 1.0 base | 1.1 base | 1.0 ECO | 1.1 ECO |
 |---|---|---|---|---|
 | power (sign-off, workload) | 46.55 mW | 35.51 mW | 46.99 mW | 35.95 mW |
 | clock network | 12.85 mW | 5.74 mW | 12.85 mW | 5.75 mW |
@@ -102,7 +97,7 @@ block flat.
 | tie cells | 6,532 | 1,508 | 6,532 | 1,508 |
 | clock gates (with clones) | 21 (35) | 33 (49) | 21 (35) | 33 (49) |
 | flops | 4,678 | 4,694 | 4,678 | 4,694 |
-| setup WNS, slow/func | +0.255 ns | +0.243 ns | +0.255 ns | +0.244 ns |
+| setup WNS, slow/func | +0.255 ns | +0.243 ns | +0.255 ns | +0.243 ns |
 | hold WNS, fast | +0.064 ns | +0.115 ns | +0.067 ns | +0.115 ns |
 | `clk` insertion, slow | 1.132 to 2.487 ns | 1.152 to 2.541 ns | 1.133 to 2.486 ns | 1.175 to 2.549 ns |
 | clock-pin slew nearest its limit, slow / typ | 115.7 / 74.3 ps | 109.8 / 70.4 ps | the same | 109.8 / 70.4 ps |
@@ -113,7 +108,7 @@ The power groups are the sign-off's instance powers (`power/instances.tsv`),
 with the clock network as `flow/clock_power.tcl` counts it on the final
 layout. The clock-pin slews are the project's clock report, which reads
 every pin of the tree; the pin nearest its limit is an SRAM's clock pin
-(in ea5f8d9 octant table 2's). The sign-off's register clock-pin slew at the
+(in 1.1 octant table 2's). The sign-off's register clock-pin slew at the
 typical corner is 99.96 ps against 71.5.
 
 ### Targets
@@ -122,7 +117,7 @@ Setup and hold slack of both revisions (CLEAN, sign-off's `slack` check):
 
 | mode | corner | base setup | base hold | ECO setup | ECO hold |
 |---|---|---|---|---|---|
-| func | slow | +0.243 ns | +0.319 ns | +0.244 ns | +0.320 ns |
+| func | slow | +0.243 ns | +0.319 ns | +0.243 ns | +0.320 ns |
 | func | typ | +2.521 ns | +0.214 ns | +1.990 ns | +0.214 ns |
 | func | fast | +3.465 ns | +0.115 ns | +2.779 ns | +0.115 ns |
 | shift | slow | +7.035 ns | +0.319 ns | +7.035 ns | +0.320 ns |
@@ -138,7 +133,7 @@ hold path of every port group in both revisions.
 
 | target | specification | base revision | ECO revision |
 |---|---|---|---|
-| clock | 10 ns, slow corner, 5% OCV, 0.3 ns setup uncertainty | met; worst +0.243 ns at slow/func | met; worst +0.244 ns at slow/func |
+| clock | 10 ns, slow corner, 5% OCV, 0.3 ns setup uncertainty | met; worst +0.243 ns at slow/func | met; worst +0.243 ns at slow/func |
 | hold | 50 ps uncertainty, every corner and mode | met; worst +0.115 ns at fast | met; worst +0.115 ns at fast |
 | power | at most 41.9 mW (base) and 42.3 mW (ECO revision) at the workload's activity | 35.51 mW | 35.95 mW |
 | port budgets | base 4.5 ns in, 4.0 ns out; ECO 5.5 ns for `smp_*`, 5.0 ns for `spec_*` | met; samples +3.321 ns, spectrum +4.582 ns at slow/func | met; samples +0.564 ns, spectrum +3.579 ns at slow/func |
@@ -160,27 +155,31 @@ hold path of every port group in both revisions.
 | equivalence, crossings | clean | final netlist equal to the synthesized one and to the RTL; crossings pass | the same |
 | routing, antennas | clean | no overflow, 0 router and 0 antenna violations | 0 router and 0 antenna violations |
 | DRC, LVS | clean | DRC 0 markers, LVS clean | DRC 0 markers, LVS clean |
-| kit's extra DRC rules | clean (left out under the release bars for over 10,000 cells) | not run on ea5f8d9's layouts; 0 markers of 862 rules on run I1's base | not run |
+| kit's extra DRC rules | clean (left out under the release bars for over 10,000 cells) | 0 markers of 862 rules (XDRC) | 0 markers of 862 rules (XDRC) |
 | scan | 8 chains, flushed on the final netlist | 8 chains, 4,694 flops flushed | 8 chains, 4,694 flops flushed |
 | four-state | no control output unknown after reset | none, on the RTL and on the final netlist | none on the final netlist |
 | tie cells | at most 8 loads within 25 um (45 um after legalization) | 1,508 ties, every load within 34.98 um | the same |
 | hand-off SDCs | port slacks within 0.1 ps of the source SDC's, each mode at each corner | every slack equal (0.000 ps) | every slack equal |
 
 Every figure is from run CLEAN, except the outline (FREEZE) and the
-kit's extra DRC rules (I1):
+kit's extra DRC rules (XDRC):
 
-- CLEAN: `make signoff` in a clean clone of commit ea5f8d9 beside the
+- CLEAN: `make signoff` in a clean clone of commit 97fd0a8 beside the
   locked limits, with an empty HOME, on this machine's 15 CPUs (the base's
   build and sign-off on 8 threads, the ECO revision's chain on 7), from
-  05:37 to 08:28 on 2026-12-27, 2 h 51 min (`runs/clean_rebuilds.rst`).
+  09:27 to 12:26 on 2026-12-27, 2 h 59 min (`runs/clean_rebuilds.rst`).
   Both sign-off runs had `--release`, which also compares each run's main
-  figures with `runs/signoff.csv`. That file was then recorded anew with
-  `--record` on run J1's final layouts, which equal the run's byte for
-  byte.
+  figures with `runs/signoff.csv`; that file was recorded with `--record`
+  on run J1's final layouts. The clean run of commit ea5f8d9, whose flow
+  is the same, wrote the same final databases and the same figures.
 - J1: the build of the same flow from run I1's placement
   (`runs/power_recovery.rst`). Its tree stage, route and both final
   layouts equal CLEAN's byte for byte; the power groups, the clock
   network by level and the pictures were read on it.
+- XDRC: `signoff run CONFIG --only drc`, without the release bars, on
+  run J1's two final layouts: 862 rules with 0 markers, in 3,399 s (base,
+  4 threads) and 4,211 s (ECO revision, 3 threads). KLayout's `strmcmp`
+  found J1's GDS files equal to CLEAN's.
 - I1: the build of commit a2d1161 on 8 threads (`runs/power_recovery.rst`).
   A full sign-off of its base without the release bars passed every check
   but `rebuilt` (no views were written there), DRC with 0 markers of 862
@@ -189,8 +188,9 @@ kit's extra DRC rules (I1):
   (section RTL freeze and outline).
 - CI: `make ci` in clean clones of commit a2d1161 (1,466 s, while other
   runs shared the CPUs), commit 4176a9b (1,634 s) and commit 8a400f5
-  (1,406 s) passed on 7 CPUs. The commit after 8a400f5 changes this
-  README only.
+  (1,406 s) passed on 7 CPUs, and `.ci/run` passed on a clean clone of
+  commit 97fd0a8 in 1,600 s. The commit after 8a400f5 changes this README
+  only.
 
 Closure with margin rests on these changes, each with its record in
 `runs/`:
@@ -211,7 +211,7 @@ Closure with margin rests on these changes, each with its record in
 ## Open items
 
 - The timing ECO's tie step reaches every load beyond 35 um, not only
-  those that its legalization moved. In ea5f8d9 it gave 21 loads a tie of
+  those that its legalization moved. In release 1.1 it gave 21 loads a tie of
   their own, where only the upsized flop of `bank_read_address[12]` (at
   50.6 um) needed one.
 - Setup is met by +0.243 ns, against the aim of +0.2 ns. The worst
@@ -222,9 +222,6 @@ Closure with margin rests on these changes, each with its record in
   that needs more of the 10 ns period on them must give the block more
   than 5.5 ns, or have the ECO add a pipeline register, which the frozen
   logic forbids.
-- The kit's extra DRC rules are left out under the release bars for over
-  10,000 cells. They passed on run I1's base (0 markers of 862 rules) but
-  were not run on either layout of commit ea5f8d9.
 - The tree stage's power estimate (`flow/clock_power.tcl`) needs the
   workload activity of a netlist with the same register names, so it
   could not judge the gated build before routing.
@@ -242,7 +239,7 @@ Closure with margin rests on these changes, each with its record in
   takes one SDC per mode must take the one of its corner.
 - The route leaves antenna violations that diodes cannot mend, where a
   long low-layer wire meets a gate away from the driver. The timing ECO
-  buffers them; in ea5f8d9 it found one such net.
+  buffers them; in release 1.1 it found one such net.
 - `scripts/clock_report.py` reports the registers at ports as a spread from
   their own mean arrival but judges no limit on it. The sign-off judges
   that skew against its limit and passes it.
@@ -322,8 +319,8 @@ its views. Last come the ECO's share of changed cells and the table of
 worst I/O paths of both revisions (`runs/io_paths.rst`). It fails if any
 step fails, and prints both sign-off verdicts at the end. Under the
 release bars, each run's main figures must lie within 2% of those committed
-in `runs/signoff.csv`. It took 2 h 51 min on this machine's 15 CPUs in a
-clean clone of commit ea5f8d9 (`runs/clean_rebuilds.rst`).
+in `runs/signoff.csv`. It took 2 h 59 min on this machine's 15 CPUs in a
+clean clone of commit 97fd0a8 (`runs/clean_rebuilds.rst`).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make final`, `make eco-stage`, `make signoff-run`, `make checks-final`,
