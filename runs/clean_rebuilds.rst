@@ -432,7 +432,9 @@ keep-out, density, ties (every load within 34.98 um), the supply feed
 points, the views with their twelve SDC comparisons (0.000 ps), the
 floorplan check in the ECO revision's mode and the ECO's share (174
 buffers, 0.30% of 58,720 cells). ``runs/io_paths.rst`` changed only in
-its commit line.
+its commit line. After the run, ``signoff run ... --record`` with the
+recorded checks (``--only``) on this run's own final layouts wrote
+``runs/signoff.csv`` again, byte for byte the committed file.
 
 The release bars run 590 DRC rules. The kit's extra rules ran afterwards,
 without the release bars, on run J1's final layouts

@@ -170,7 +170,8 @@ kit's extra DRC rules (XDRC):
   09:27 to 12:26 on 2026-12-27, 2 h 59 min (`runs/clean_rebuilds.rst`).
   Both sign-off runs had `--release`, which also compares each run's main
   figures with `runs/signoff.csv`; that file was recorded with `--record`
-  on run J1's final layouts. The clean run of commit ea5f8d9, whose flow
+  on run J1's final layouts, and `--record` on CLEAN's own final layouts
+  afterwards wrote it again byte for byte. The clean run of commit ea5f8d9, whose flow
   is the same, wrote the same final databases and the same figures.
 - J1: the build of the same flow from run I1's placement
   (`runs/power_recovery.rst`). Its tree stage, route and both final
