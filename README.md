@@ -78,7 +78,8 @@ keep-out. `doc/images/clock_tree.png` shows its clock nets alone. Both were
 written by `flow/final_images.tcl` from run J1's final layout, which equals
 CLEAN's byte for byte.
 `doc/images/eco_sample_nets.png` shows the ECO revision's sample nets
-alone on release 1.0 (`flow/eco_images.tcl`); it was not made again.
+alone on CLEAN's ECO layout (`make eco-revision-image`, which runs
+`flow/eco_images.tcl`).
 
 The block is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply: the sign-off already times the whole
