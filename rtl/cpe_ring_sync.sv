@@ -36,6 +36,7 @@ module cpe_ring_sync (
   logic         ring_clear;
   logic         command_request;
   logic         command_taken;
+  logic         command_loaded;
   logic         status_acknowledge;
   logic         status_taken;
   logic [1:0]   held_kind;
@@ -54,6 +55,7 @@ module cpe_ring_sync (
   logic         command_arrived;
   logic         status_request;
   logic         status_send;
+  logic         status_loaded;
   logic         resend;
   logic [87:0]  status_sent;
   logic         status_clk;
@@ -109,13 +111,27 @@ module cpe_ring_sync (
   assign crossing_blocked = !clock_running;
 
   // Open a command transfer.
+  // The bundle is held at the edge after the launch, from node registers that
+  // ring_reset_n clears, and the request toggles one edge later, only if
+  // command_loaded has not been cleared by that reset in between. A reset that
+  // reached any register of the bundle before the load reaches command_loaded
+  // before the toggle, since the reset's spread is under a ring_clk period, so
+  // a transfer that opens carries the bundle whole.
   // The request has no reset, so that a ring reset leaves it standing until clk has stopped.
   assign command_taken = command_launch && !ring_clear;
+
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      command_loaded <= 1'b0;
+    end else begin
+      command_loaded <= command_taken;
+    end
+  end
 
   always_ff @(posedge ring_clk) begin
     if (ring_clear) begin
       command_request <= 1'b0;
-    end else if (command_taken) begin
+    end else if (command_loaded) begin
       command_request <= !command_request;
     end
   end
@@ -136,12 +152,13 @@ module cpe_ring_sync (
       command_busy <= 1'b0;
       command_dropped <= 1'b0;
     end else begin
-      command_dropped <= !clock_running && (command_launch || (command_busy && command_acknowledge_seen != command_request));
+      command_dropped <= !clock_running && (command_launch || command_loaded
+                                            || (command_busy && command_acknowledge_seen != command_request));
       if (!clock_running) begin
         command_busy <= 1'b0;
       end else if (command_taken) begin
         command_busy <= 1'b1;
-      end else if (command_acknowledge_seen == command_request) begin
+      end else if (!command_loaded && command_acknowledge_seen == command_request) begin
         command_busy <= 1'b0;
       end
     end
@@ -253,8 +270,12 @@ module cpe_ring_sync (
   assign command_table_address = held_table_address;
   assign command_table_data = held_table_data;
 
-  // Send the status when it changes, and again after every crossing reset
-  assign status_send = clock_alive && !clock_clear && status_request == status_acknowledge_seen && (resend || status_bundle != status_sent);
+  // Send the status when it changes, and again after every crossing reset.
+  // The status is held at the send, from sequencer registers that clk_reset_n
+  // clears, and the request toggles one edge later, only if status_loaded has
+  // not been cleared by that reset in between, as for the command above.
+  assign status_send = clock_alive && !clock_clear && !status_loaded && status_request == status_acknowledge_seen
+                       && (resend || status_bundle != status_sent);
 
   // Clock the held status only as it is sent
   cpe_clock_gate u_status_gate (
@@ -270,10 +291,18 @@ module cpe_ring_sync (
     end
   end
 
+  always_ff @(posedge clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
+      status_loaded <= 1'b0;
+    end else begin
+      status_loaded <= status_send;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clock_clear) begin
       status_request <= 1'b0;
-    end else if (status_send) begin
+    end else if (status_loaded) begin
       status_request <= !status_request;
     end
   end

@@ -40,8 +40,8 @@ module cpe_twiddle #(
   logic               quarter;
   logic [15:0]        cosine_table;
   logic [15:0]        sine_table;
-  logic [15:0]        cosine_magnitude;
-  logic [15:0]        sine_magnitude;
+  logic [15:0]        cosine_word;
+  logic [15:0]        sine_word;
   logic               cosine_negative;
   logic               sine_negative;
   logic [7:0]         cosine_one;
@@ -205,9 +205,11 @@ module cpe_twiddle #(
   end
 
   // Select cosine and sine
-  // The unit twiddle takes C = 32768 and S = 0, which the Booth recoding
-  // below multiplies exactly, so a multiple of 1,024 passes the data
-  // unrounded.
+  // Table words are 16-bit two's complement C and S, recoded below with
+  // their own signs, on which the octant's signs act. The unit twiddle
+  // takes C = 32768 and S = 0: its word 0x8000 reads as -32768 and both of
+  // its signs are inverted, so a multiple of 1,024 passes the data exactly
+  // and unrounded.
   assign {swap, unit, quarter} = {fold_flags[2][4], fold_flags[2][1:0]};
 
   always_comb begin
@@ -225,31 +227,23 @@ module cpe_twiddle #(
 
   always_ff @(posedge product_clk) begin
     if (stage_valid[4]) begin
-      cosine_magnitude <= swap ? sine_table : cosine_table;
-      sine_magnitude <= swap ? cosine_table : sine_table;
-      cosine_negative <= fold_flags[2][3];
-      sine_negative <= fold_flags[2][2];
+      cosine_word <= swap ? sine_table : cosine_table;
+      sine_word <= swap ? cosine_table : sine_table;
+      cosine_negative <= fold_flags[2][3] ^ unit;
+      sine_negative <= fold_flags[2][2] ^ unit;
     end
   end
 
-  // Recode the magnitudes
-  // The magnitudes reach 32768 only for the unit twiddle, so the top digit
-  // counts bit 15 as +2 and never goes negative.
+  // Recode the words as signed radix-4 Booth digits
   always_comb begin
     logic [16:0] cosine_bits;
     logic [16:0] sine_bits;
-    cosine_bits = {cosine_magnitude, 1'b0};
-    sine_bits = {sine_magnitude, 1'b0};
-    for (int digit = 0; digit < 7; digit++) begin
+    cosine_bits = {cosine_word, 1'b0};
+    sine_bits = {sine_word, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
       {cosine_neg[digit], cosine_two[digit], cosine_one[digit]} = booth_digit(cosine_bits[2 * digit + 2 -: 3]);
       {sine_neg[digit], sine_two[digit], sine_one[digit]} = booth_digit(sine_bits[2 * digit + 2 -: 3]);
     end
-    cosine_one[7] = cosine_magnitude[14] ^ cosine_magnitude[13];
-    cosine_two[7] = (cosine_magnitude[14] & cosine_magnitude[13]) | cosine_magnitude[15];
-    cosine_neg[7] = 1'b0;
-    sine_one[7] = sine_magnitude[14] ^ sine_magnitude[13];
-    sine_two[7] = (sine_magnitude[14] & sine_magnitude[13]) | sine_magnitude[15];
-    sine_neg[7] = 1'b0;
   end
 
   // Form the partial products

@@ -76,12 +76,12 @@ reason = "toggle request and acknowledge of the command and status handshakes, e
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_sync.command_config", "u_ring_sync.command_table_data", "u_ring_sync.command_table_address", "u_ring_sync.held_kind"]
-reason = "the ring half holds the command stable from its request toggle until the acknowledge returns; clk takes it only on the synchronised toggle"
+reason = "the ring half loads the command one ring_clk edge before its request toggle and holds it until the acknowledge returns; clk takes it only on the synchronised toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_sync.status_sent"]
-reason = "the clk half holds the status stable from its request toggle until the acknowledge returns; ring_clk copies it only on the synchronised toggle"
+reason = "the clk half loads the status one clk edge before its request toggle and holds it until the acknowledge returns; ring_clk copies it only on the synchronised toggle"
 
 # Each reset pin feeds its own reset synchroniser and a two-flop synchroniser in the other domain
 [[crossing]]
