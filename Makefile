@@ -11,13 +11,14 @@ include model/model.mk
 include tb/tb.mk
 include tb/enable_activity.mk
 include tb/port_trace.mk
+include tb/ring_sync_race.mk
 include flow/flow.mk
 
 # Checks that CI runs on every landing
 SIGNOFF_CONFIG := signoff/proustite_cpe.toml
 
 .PHONY: ci ci-function ci-early
-ci: ci-function port-trace-compare port-trace-test enable-activity enable-activity-test model-check ci-flow ci-early check-x-after-reset check-scan-flush \
+ci: ci-function bench-broken ring-sync-race ring-sync-race-test port-trace-compare port-trace-test enable-activity enable-activity-test model-check ci-flow ci-early check-x-after-reset check-scan-flush \
   check-ties checks-tests-early
 	@echo "ci: every stage passed"
 

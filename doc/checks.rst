@@ -35,8 +35,9 @@ target                          input                                 run time s
                                 ``signoff/proustite_cpe.power.toml``
 ``check-ties``                  ``3_3_place_gp.odb``                  under 1 min
 ``port-trace-compare``          RTL of this commit and of commit      2 min with both builds, 25 s
-                                d3e0e45                               without
+                                b7f5c61                               without
 ``enable-activity``             RTL listed in ``design.json``         1 min
+``ring-sync-race``              ``rtl/cpe_ring_sync.sv``              20 s, most of it in the build
 ``checks-early``                x_after_reset, scan flush,
                                 utilization and ties, after global
                                 placement
@@ -216,11 +217,24 @@ Port records
 ``make port-trace-compare`` builds ``tb/port_trace.sv``, which wraps the
 testbench and prints every output port at each change and at each rising
 edge of both clocks, once with the RTL of this commit and once with that
-of ``PORT_TRACE_REFERENCE`` (commit d3e0e45, release 1.0), and runs all 12
-bench runs on both. It fails unless every pair of records is identical and
-every run ends with BENCH PASS, and when git does not find the reference.
+of ``PORT_TRACE_REFERENCE`` (commit b7f5c61, the RTL of release 1.2), and
+runs every bench run on both. It fails unless every pair of records is
+identical and every run ends with BENCH PASS, and when git does not find
+the reference.
 It shows that a change which must keep the function, such as clock gating,
 changes no port in any cycle.
+
+Crossing reset race
+-------------------
+
+``make ring-sync-race`` builds ``tb/cpe_ring_sync_race.sv`` around
+``cpe_ring_sync`` alone and races each crossing's reset against a
+transfer. It clears part of the configuration 0.5 ns before the
+``ring_clk`` edge that loads it and then resets the ring side 0.2, 1, 3
+and 8 ns after that edge, and does the same to the status and the ``clk``
+side. It fails if a request toggles while its held data is not a whole
+value that was offered, if ``clk`` takes a start with such a
+configuration, or if the starts without a reset are not taken whole.
 
 Enable activity
 ---------------
@@ -235,7 +249,8 @@ Bad-input tests
 
 Each check is run once on an input with a planted fault, and the test
 passes only when the check fails on that fault. The inputs are made by the
-scripts in ``tests/cases``.
+scripts in ``tests/cases``, and the RTL faults are patches in
+``tests/broken``.
 
 ====================== ========================================== ===================================
 test                   planted fault                              expected failure
@@ -273,6 +288,9 @@ test                   planted fault                              expected failu
                        cycle early in a copy of the RTL           ``workload``
 ``enable-activity-``   a gate that the design lacks, and a        the build stops, and the run did
 ``test``               bench test that does not exist             not end with BENCH PASS
+``ring-sync-race-``    each crossing's held data loaded at the    held configuration and held status
+``test``               edge of its request toggle                 mixed at a toggle
+                       (``ring_sync_same_edge.patch``)
 ====================== ========================================== ===================================
 
 Limits

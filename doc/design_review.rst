@@ -105,15 +105,19 @@ lists them), and model checks by their ``make model-check`` names.
        through two flops); the sending half holds request and data for 24
        ``clk`` or 4 ``ring_clk`` cycles before it clears them
        synchronously.
-     - bench ``reset_sweep``; the crossing structure in the sign-off's
-       crossings check
+     - bench ``reset_sweep`` and ``start_sweep``, which put ``ring_rst_n``
+       in every ``ring_clk`` cycle of a table write and of a start, and the
+       crossing structure in the sign-off's crossings check
    * - C2
      - After ``rst_n`` alone the ring still reads the old configuration, but
        ``clk`` has lost it, and the next run uses cleared values.
      - high
      - A start carries the whole configuration in one transfer, and ``clk``
        holds that copy for the run.
-     - bench ``reset_clk`` (reset between configuration and start)
+     - bench ``resets``, which ends with three starts with no configuration
+       write before them (after ``rst_n`` alone, after a run during which
+       the configuration was rewritten and after a run that ``rst_n`` cut
+       short), each bit for bit; ``make bench-broken``
    * - C3
      - A reset during the table load drops word 100 while the address
        advances; the repeat lands at 101 and every later word is one place
@@ -121,7 +125,10 @@ lists them), and model checks by their ``make model-check`` names.
      - high
      - Either reset sets the table address to 0 and marks the tables not
        loaded; a start is refused until all 512 words are loaded again.
-     - bench ``table_reset``
+     - bench ``resets`` (each reset alone during the table load, a start
+       refused before the reload, a bit-exact run after it) and
+       ``reset_sweep`` (``TABLE_ADDRESS`` reads 1 after a reset in any cycle
+       of a table write and one more word)
    * - C4
      - A status or result in flight when ``ring_rst_n`` alone arrives is
        never sent again, and a host polling for done waits forever.
@@ -129,14 +136,21 @@ lists them), and model checks by their ``make model-check`` names.
      - After every crossing reset the ``clk`` side sends its status and
        result again; the ring copy is invalid until then; a run cut by
        ``rst_n`` is flagged aborted.
-     - bench ``reset_ring`` and ``reset_clk``
+     - bench ``resets`` (after ``ring_rst_n`` in a run ``STATUS`` reads 0
+       until the status comes again and the estimate reads back after the
+       run, and a run that ``rst_n`` ends reads aborted) and
+       ``reset_sweep`` (a second reset in every ``ring_clk`` cycle of the
+       status transfer after a first)
    * - C5
      - The ring node accepts a start while ``rst_n`` alone is low; the
        request cannot toggle and the start is lost.
      - high
      - The ring node refuses every command that needs ``clk`` while its
        half of the crossing is cleared, with response 0x03.
-     - bench ``reset_clk``
+     - bench ``start_sweep`` (``rst_n`` in every ``ring_clk`` cycle of a
+       start, which must be answered 0x03 or 0x04 unless it runs or is
+       reported) and ``registers`` (a table write answered 0x03 while
+       ``rst_n`` is low)
    * - C6
      - Clock slew measured at the typical corner only passes a slow-corner
        violation, which the frozen tree then carries into the ECO.
@@ -175,8 +189,9 @@ The cases P1 to P14 are its findings.
      - A gate's enable is the OR of its registers' own load conditions in
        the cycle in which each loads; each register keeps its condition
        inside.
-     - ``make port-trace-compare``: every output of all 12 bench runs, at
-       every change and clock edge, equal to release 1.0's
+     - ``make port-trace-compare`` on the RTL of release 1.1 against
+       release 1.0: every output of all 12 bench runs, at every change and
+       clock edge, equal
    * - P2
      - A valid bit, a one-cycle pulse, a handshake request or a counter
        behind a gate loses the edge that clears, toggles or counts it.
@@ -279,3 +294,49 @@ The cases P1 to P14 are its findings.
      - low
      - The port records cover every output in every cycle, valid or not.
      - ``make port-trace-compare``
+
+Faults found after layout
+-------------------------
+
+The cases F1 and F2 are faults of the RTL of release 1.1, each mended at
+its cause in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A table word with bit 15 set in C or S is taken as an unsigned
+       magnitude. 0xFFFF multiplies as +32,767, and 0xC6FA selects both
+       the single and the double multiple at the top Booth digit, so the
+       spectra of a table with negative words are wrong.
+     - high
+     - The twiddle units recode each half of the table word as a signed
+       16-bit value and apply the octant's signs to it. The unit twiddle's
+       word 0x8000 reads as -32,768 with both signs inverted.
+     - bench ``tones`` (case ``signed_table``, on a table with negative
+       halves, three streams bit for bit); ``make bench-broken``
+   * - F2
+     - ``ring_rst_n`` clears part of the node's configuration just before
+       the ``ring_clk`` edge that loads ``held_config``, and
+       ``command_launch`` just after it. The request toggles with a mixed
+       configuration, and ``clk`` can start a run with it while STATUS
+       shows running. ``rst_n`` and ``status_sent`` give the mirror case.
+     - high
+     - Each crossing loads its held data at one edge and toggles its
+       request at the next, and only if ``command_loaded`` (or
+       ``status_loaded``), which the same reset clears, is still set. The
+       recovery checks bound each reset tree's delay to under one period,
+       so a reset that reached the data before the load clears that flop
+       before the toggle.
+     - ``make ring-sync-race``, a bench of ``cpe_ring_sync`` that clears
+       part of each bundle 0.5 ns before its load edge and resets the
+       crossing 0.2 to 8 ns after it, in both directions; ``make
+       ring-sync-race-test``, where it fails on the crossing with load and
+       toggle at the same edge. A simulation of the whole block clears a
+       domain at once, so it cannot show the race.

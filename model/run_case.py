@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cpe_fft import POINTS
+from cpe_fft import POINTS, TABLE_WORDS
 from cpe_model import Config, run, to_signed, unpack_estimate
 
 
@@ -25,6 +25,17 @@ def read_frames(path):
     return [samples[start:start + POINTS] for start in range(0, len(samples), POINTS)]
 
 
+# Read the case's own table, or return None for the octant table
+def read_table(prefix):
+    path = prefix + "_table.hex"
+    if not os.path.exists(path):
+        return None
+    words = read_words(path)
+    if len(words) != TABLE_WORDS:
+        raise ValueError(f"{path}: {len(words)} words, expected {TABLE_WORDS}")
+    return words
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("name", help="case name, for example bpsk")
@@ -35,8 +46,12 @@ def main():
     # Run the model on the case's own files
     config = Config.from_registers(read_words(prefix + "_config.hex"))
     frames = read_frames(prefix + "_samples.hex")
+    table = read_table(prefix)
     print(f"case {arguments.name}: N = {config.frames}, {len(frames)} frames", flush=True)
-    result = run(config, frames)
+    if table is not None:
+        signed = sum(1 for word in table if word & 0x8000_8000)
+        print(f"  own table, {signed} words with C or S below 0", flush=True)
+    result = run(config, frames, table=table)
 
     for measurement, line in enumerate(result.lines):
         print(f"  measurement {measurement}: bin {line.bin}, position {line.position} "

@@ -13,8 +13,8 @@ sys.path.insert(0, HERE)
 import cpe_signals as signals
 import gen_cases
 import run_case
-from cpe_fft import (POINTS, Twiddles, digit_reverse, input_shift, magnitude_bits, octant_table,
-                     round_shift, sat16, transform)
+from cpe_fft import (POINTS, TABLE_WORDS, Twiddles, digit_reverse, input_shift, magnitude_bits,
+                     octant_table, round_shift, sat16, signed16, transform)
 from cpe_model import (POWER_MAX, Accumulator, Config, Window, capture, carrier_offset, estimate_word,
                        frames_log2, nonlinearity, peak_search, run, unpack_estimate, Line,
                        ORDER_2, ORDER_4)
@@ -279,12 +279,16 @@ def read_words(path):
 def test_case_files_match_model():
     for name, build in gen_cases.CASES.items():
         print(f"  case {name}", flush=True)
-        config, frames = build()
+        config, frames, table = build()
         prefix = os.path.join(CASES, name)
         assert read_words(prefix + "_config.hex") == config.registers()
         assert read_words(prefix + "_samples.hex") == [
             gen_cases.sample_word(i, q) for frame in frames for i, q in frame]
-        result = run(config, frames)
+        if table is None:
+            assert not os.path.exists(prefix + "_table.hex")
+        else:
+            assert read_words(prefix + "_table.hex") == table
+        result = run(config, frames, table=table)
         assert read_words(prefix + "_estimate.hex") == [result.estimate]
         for measurement in range(3):
             path = f"{prefix}_spectrum{measurement}.hex"
@@ -295,20 +299,22 @@ def test_case_files_match_model():
 
 
 def test_sample_file_reads_back():
-    config, frames = gen_cases.CASES["levels"]()
+    config, frames, _ = gen_cases.CASES["levels"]()
     assert run_case.read_frames(os.path.join(CASES, "levels_samples.hex")) == frames
     assert run_case.read_words(os.path.join(CASES, "levels_config.hex")) == config.registers()
+    assert run_case.read_table(os.path.join(CASES, "levels")) is None
+    assert run_case.read_table(os.path.join(CASES, "signed_table")) == gen_cases.signed_table()
 
 
 def test_case_calls():
-    expected = {"bpsk": 1, "qpsk": 2, "tones": 1, "noise": 0, "margins": 1}
+    expected = {"bpsk": 1, "qpsk": 2, "tones": 1, "noise": 0, "margins": 1, "signed_table": 1}
     for name, order in expected.items():
         estimate = unpack_estimate(read_words(os.path.join(CASES, name + "_estimate.hex"))[0])
         assert estimate["order"] == order, name
 
 
 def test_margins_case():
-    config, frames = gen_cases.CASES["margins"]()
+    config, frames, _ = gen_cases.CASES["margins"]()
     result = run(config, frames)
 
     # Check the x^2 line on the window start
@@ -322,6 +328,28 @@ def test_margins_case():
     product = line.power * line.floor_count * 256
     assert (config.h4 - 1) * line.floor_sum < product <= config.h4 * line.floor_sum
     assert not line.passed
+
+
+def test_signed_table_case():
+    config, frames, table = gen_cases.CASES["signed_table"]()
+    octant = octant_table()
+    assert len(table) == TABLE_WORDS
+    assert table[301] == 0xC6FA7299 and table[77] >> 16 == 0xFFFF
+
+    # Check that the words keep the octant table's magnitudes, word 77's S aside
+    negative = 0
+    for index, (word, reference) in enumerate(zip(table, octant)):
+        cosine, sine = signed16(word), signed16(word >> 16)
+        negative += cosine < 0 or sine < 0
+        assert abs(cosine) == reference & 0xFFFF, index
+        assert index == 77 or abs(sine) == reference >> 16, index
+    print(f"  {negative} words with C or S below 0")
+    assert TABLE_WORDS // 8 < negative < TABLE_WORDS // 3
+
+    # Check that the signs change the result
+    signed_result = run(config, frames, table=table)
+    octant_result = run(config, frames)
+    assert signed_result.spectra != octant_result.spectra
 
 
 def main():

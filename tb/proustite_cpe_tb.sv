@@ -274,14 +274,16 @@ module proustite_cpe_tb;
       "workload": limit_us = 2000.0;
       "registers": limit_us = 800.0;
       "qpsk": limit_us = 1800.0;
-      "tones": limit_us = 2000.0;
+      "tones": limit_us = 3000.0;
       "levels": limit_us = 3500.0;
       "noise": limit_us = 2500.0;
       "stream": limit_us = 1600.0;
       "errors": limit_us = 4500.0;
-      "resets": limit_us = 4500.0;
+      "resets": limit_us = 7500.0;
       "reset_sweep": limit_us = 600.0;
       "start_sweep": limit_us = 9000.0;
+      "signed_table": limit_us = 1200.0;
+      "start_config": limit_us = 3500.0;
       default: limit_us = 1200.0;
     endcase
     #(limit_us * 1000.0);
@@ -494,10 +496,10 @@ module proustite_cpe_tb;
 
   // Case files
 
-  task automatic load_octant();
+  task automatic load_octant(input string name = "octant_table");
     string file;
 
-    file = "tests/cases/octant_table.hex";
+    file = {"tests/cases/", name, ".hex"};
     for (int a = 0; a < 512; a++)
       octant[a] = 33'h1_0000_0000;
     if (!file_exists(file)) begin
@@ -716,10 +718,17 @@ module proustite_cpe_tb;
 
   // Run one case bit-exact
   task automatic run_case(input string name, input int gap_percent, input int extra_dropped);
-    bit arrived;
-
     load_case(name);
     configure_case();
+    run_loaded_case(gap_percent, extra_dropped);
+  endtask
+
+  // Start on the configuration the node holds and check the loaded case
+  task automatic run_loaded_case(input int gap_percent, input int extra_dropped);
+    bit arrived;
+    string name;
+
+    name = case_name;
     start_run(case_stream);
     note($sformatf("run of case %s started", name));
     fork
@@ -755,6 +764,8 @@ module proustite_cpe_tb;
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "start_sweep": test_start_sweep();
+      "signed_table": run_signed_table();
+      "start_config": test_start_config();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -868,9 +879,12 @@ module proustite_cpe_tb;
     if (order_code >= 0)
       check_order(order_code, $sformatf("case %s", name));
 
-    // Follow the tones with the window-edge case, and the noise with the threshold case
-    if (name == "tones")
+    // Follow the tones with the window-edge and signed-table cases, and the
+    // noise with the threshold case
+    if (name == "tones") begin
       run_case("edges", 0, 0);
+      run_signed_table();
+    end
     if (name == "noise") begin
       run_case("margins", 0, 0);
       check_order(1, "case margins");
@@ -1451,6 +1465,9 @@ module proustite_cpe_tb;
     register_write(CONTROL, 32'h4);
     load_tables();
     run_case("tones", 0, 0);
+
+    // Start on configurations that were not written again
+    check_start_config();
   endtask
 
   // Sweep each reset over every ring cycle of a table write and of the
@@ -1575,6 +1592,116 @@ module proustite_cpe_tb;
     end
     if (estimate_total != total)
       fail("an estimate appeared during the start sweep");
+  endtask
+
+  // Reload the tables with the signed-table case's own table and run it
+  // About a fifth of its words hold a negative C or S, and the run fails
+  // unless the twiddle units read both halves as two's complement.
+  task automatic run_signed_table();
+    int signed_words;
+
+    load_octant("signed_table_table");
+    signed_words = 0;
+    for (int a = 0; a < 512; a++)
+      if (octant[a][15] || octant[a][31])
+        signed_words++;
+    note($sformatf("table of case signed_table: %0d words with C or S below 0", signed_words));
+    if (signed_words == 0)
+      fail("the table of case signed_table holds no negative C or S");
+    register_write(CONTROL, 32'h2);
+    expect_register(TABLE_ADDRESS, 32'h0, "TABLE_ADDRESS before the signed table");
+    load_tables();
+    run_case("signed_table", 0, 0);
+  endtask
+
+  // Read back the configuration of the loaded case
+  task automatic expect_configuration(input string what);
+    for (int n = 0; n < 6; n++)
+      expect_register(FRAMES + 6'(n), case_config[n][31:0] & register_mask(FRAMES + 6'(n)), what);
+  endtask
+
+  // Load the octant tables and check the starts alone
+  task automatic test_start_config();
+    load_octant();
+    load_tables();
+    check_start_config();
+  endtask
+
+  // Start without writing the configuration again after rst_n, after a run
+  // during which it was rewritten, and after a run that rst_n cut short.
+  // Call it with the octant tables loaded and no run going.
+  task automatic check_start_config();
+    logic [31:0] tones_config [6];
+    bit arrived;
+    longint total;
+
+    load_case("tones");
+    for (int n = 0; n < 6; n++)
+      tones_config[n] = case_config[n][31:0];
+
+    // Reset clk alone between the configuration and the start
+    load_case("bpsk");
+    configure_case();
+    ring_cycles(random_range(1, 20));
+    #(reset_delay());
+    note("rst_n alone with the configuration of case bpsk written and no transfer open");
+    pulse_reset(1'b1, 1'b0, RESET_MINIMUM + real'(random_range(0, 400)) / 10.0);
+    wait_status(STATUS_VALID, STATUS_VALID, 20);
+    expect_status_exact(STATUS_VALID, "STATUS after rst_n with no transfer open");
+    expect_configuration("configuration after rst_n");
+    write_expect(CONTROL, 32'h1, NOT_ALLOWED, "start after rst_n before the reload");
+    load_tables();
+
+    // Start on it and write the configuration of case tones during the run
+    start_run(case_stream);
+    note("run of case bpsk started on the configuration written before rst_n");
+    fork
+      feed_frames(case_frames, case_stream, 0, 0, 0);
+      wait_estimate(run_timeout(case_frames, case_stream), arrived);
+      begin
+        ring_cycles(random_range(50, 400));
+        note("configuration of case tones written during the run");
+        configure(tones_config[0], tones_config[1], tones_config[2], tones_config[3], tones_config[4],
+                  tones_config[5]);
+        wait_state(STATE_RUNNING, 2);
+      end
+    join
+    if (!arrived)
+      finish_test();
+    check_case_result(0);
+    note("case bpsk checked");
+
+    // Start on the configuration written during the previous run
+    load_case("tones");
+    expect_configuration("configuration after the run");
+    run_loaded_case(0, 0);
+
+    // Cut a run short with rst_n, then start again on the same configuration
+    load_case("edges");
+    configure_case();
+    start_run(case_stream);
+    total = estimate_total;
+    fork
+      feed_frames(case_frames, case_stream, 0, 0, 0);
+      begin
+        clk_cycles(random_range(1000, 30000));
+        @(negedge ring_clk);
+        #(reset_delay());
+        note("rst_n alone during the run of case edges");
+        pulse_reset(1'b1, 1'b0, RESET_MINIMUM);
+        abort_feeding();
+      end
+    join
+    feed_abort = 1'b0;
+    if (estimate_total != total)
+      fail("an estimate appeared before rst_n cut the run short");
+    wait_status(STATUS_VALID, STATUS_VALID, 20);
+    expect_status_exact(STATUS_VALID | STATUS_ABORTED, "STATUS after rst_n during the run");
+    register_write(CONTROL, 32'h4);
+    expect_configuration("configuration after rst_n during the run");
+    write_expect(CONTROL, 32'h1, NOT_ALLOWED, "start after rst_n during the run, before the reload");
+    load_tables();
+    run_loaded_case(0, 0);
   endtask
 
 endmodule

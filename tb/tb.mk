@@ -11,7 +11,7 @@ TB_MODELS := $(TB_SRAM)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v $(TB_SRAM)/RM_IHPSG13
 TB_RUNS ?= workload:1 registers:2 bpsk:3 qpsk:4 tones:5 noise:6 levels:7 stream:8 errors:9 resets:10 \
   reset_sweep:11 start_sweep:12
 
-.PHONY: bench-build bench-quick bench-random
+.PHONY: bench-build bench-quick bench-random bench-broken
 
 # The kit's clock-gate model relies on specify-block delayed signals, which
 # Verilator does not drive, so a plain latch model stands in for it here.
@@ -61,3 +61,38 @@ bench-random: $(TB_BUILD)/sg13g2_slgcp_1.v
 	    [ "$$last" = "BENCH PASS" ] || status=1; \
 	  done; \
 	done; exit $$status
+
+# Run each test on a copy of the RTL with a planted fault from tests/broken
+# (entries are patch:test:seed), where it must end with BENCH FAIL. Each
+# entry must name one of TB_RUNS, so that a fault is caught by a run that
+# the sign-off repeats.
+TB_BROKEN ?= twiddle_unsigned:tones:5 config_cleared:resets:10 config_with_table:resets:10
+TB_BROKEN_BUILD := $(TB_BUILD)/broken
+
+bench-broken: $(TB_BUILD)/sg13g2_slgcp_1.v
+	@status=0; count=0; for entry in $(TB_BROKEN); do \
+	  fault=$${entry%%:*}; run=$${entry#*:}; test=$${run%%:*}; seed=$${run##*:}; count=$$((count + 1)); \
+	  folder=$(TB_BROKEN_BUILD)/$$fault; \
+	  case " $(strip $(TB_RUNS)) " in *" $$run "*) ;; \
+	    *) echo "bench-broken: FAIL, $$run for $$fault is not one of TB_RUNS"; status=1; continue;; esac; \
+	  echo "bench-broken: building the bench with tests/broken/$$fault.patch"; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+	  if ! patch --batch --no-backup-if-mismatch -d $$folder -p0 < tests/broken/$$fault.patch > $$folder/patch.log 2>&1; then \
+	    echo "bench-broken: FAIL, tests/broken/$$fault.patch does not apply"; cat $$folder/patch.log; status=1; continue; fi; \
+	  if ! $(TB_VERILATOR) -Mdir $$folder/obj -o $(TB_TOP) $(TB_MODELS) $(addprefix $$folder/,$(TB_RTL)) $(TB_FILES) \
+	    > $$folder/build.log 2>&1; then \
+	    echo "bench-broken: FAIL, the bench does not build with $$fault"; tail -20 $$folder/build.log; status=1; continue; fi; \
+	  echo "bench-broken: running +test=$$test +seed=$$seed with $$fault"; \
+	  $$folder/obj/$(TB_TOP) +test=$$test +seed=$$seed +period_ns=10 > $$folder/$$test.log 2>&1; \
+	  last=$$(grep -v '^- ' $$folder/$$test.log | tail -1); \
+	  awk '/^BENCH FAIL/ { exit } /^\[.*\] case [a-z_]+: N = / { loaded = $$0 } END { if (loaded != "") print "  " loaded }' \
+	    $$folder/$$test.log; \
+	  grep -m 4 'BENCH FAIL' $$folder/$$test.log | sed 's/^/  /'; \
+	  case "$$last" in \
+	    "BENCH FAIL"*) echo "bench-broken: $$test caught $$fault";; \
+	    *) echo "bench-broken: FAIL, $$test ended with '$$last' with $$fault"; status=1;; \
+	  esac; \
+	done; \
+	[ $$count -gt 0 ] || { echo "bench-broken: FAIL, no planted faults"; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "bench-broken: FAIL"; exit 1; fi; \
+	echo "bench-broken: PASS, all $$count planted faults were caught"
