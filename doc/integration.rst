@@ -4,7 +4,7 @@ Integration notes
 Proustite-CPE is one flat hard block, ``proustite_cpe``, for the chip's
 satellite monitoring demodulator. This page tells you what the chip must
 provide at its boundary: pins, clocks, resets, budgets, supply and test.
-The functional interface is in ``doc/interface.rst``.
+The functional interface is in the interface description.
 
 Revisions
 ---------
@@ -21,7 +21,7 @@ Outline and pins
 ----------------
 
 The outline is 3,130 x 2,408 um (1.3 to 1 wide), fixed at the RTL freeze
-for 52% utilization (``doc/plan.rst``, section RTL freeze and outline). The
+for 52% utilization (specification, section RTL freeze and outline). The
 north-east corner, 391.25 um wide and 481.6 um tall (x from 2,738.75 um,
 y from 1,926.4 um), is a keep-out for the chip's process and temperature
 monitor. The block draws no cell, wire or strap there on any layer.
@@ -187,12 +187,18 @@ Test
 
 Scan has eight chains: ``scan_in[0:6]`` to ``scan_out[0:6]`` on ``clk``
 and ``scan_in[7]`` to ``scan_out[7]`` on ``ring_clk``. Hold ``scan_mode``
-high for scan (every clock gate transparent, resets released) and
-``scan_en`` high to shift; run both clocks at 40 ns in shift. Hold both low
-in use. Each chain ends on an AND gate with ``scan_en``, so ``scan_out``
-stays low in use and shows the chain only while ``scan_en`` is high; the
-first shift cycle after a capture shows the last flop's captured value as
-usual. The SRAMs' BIST ports are tied off inside the block.
+high for scan (every clock gate transparent, the reset synchronisers'
+outputs released) and ``scan_en`` high to shift, and run both clocks at
+40 ns in shift. Hold ``rst_n`` and ``ring_rst_n`` high during scan. Neither
+timing mode (``func``, ``shift``) checks the tree of ``scan_en``, because
+both hold it constant. After each change of ``scan_en``, allow
+SCAN_EN_SETTLE_NS ns, the delay of its tree on the final layout at the slow
+corner, before the next rising edge of either clock. Hold ``scan_mode`` and
+``scan_en`` low in use. Each chain ends on an AND gate with ``scan_en``, so
+``scan_out`` stays low in use and shows the chain only while ``scan_en`` is
+high; the first shift cycle after a capture shows the last flop's
+captured value as usual. The SRAMs' BIST ports are tied off inside the
+block.
 
 Hand-off views
 --------------
@@ -246,8 +252,8 @@ that corner alone loaded, with the revision's variables set. Each is plain
 SDC that you read alone, in the scenario of its mode and corner. Each budget
 names, as ``-reference_pin``, the clock pin of the register nearest that
 corner's mean arrival, as sign-off picks it, and the clocks are propagated.
-The source's comments on the exceptions do not carry over: ``doc/plan.rst``
-gives their reasons.
+The source's comments on the exceptions do not carry over, and the
+specification gives their reasons.
 
 A single SDC for all three corners would need one register near the mean at
 every corner. On the base layout of commit 4c0bfbf the best such ``clk``

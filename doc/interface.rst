@@ -53,7 +53,11 @@ and decodes nothing. It decodes a packet whose byte 0 arrives from the third
 ``ring_clk`` edge after ``ring_rst_n`` rises; an earlier packet passes
 unchanged and returns response 0x00. Either reset alone leaves the other domain running; the
 crossing behaviour is in the specification, section Clocks, resets and
-crossings. After reset every register reads 0 except ``IDENTITY``.
+crossings. After both resets every register reads 0 except ``IDENTITY``.
+``rst_n`` alone keeps registers 0x02 to 0x07, and ``ring_rst_n`` alone
+clears them. Once ``STATUS`` is valid again, ``ESTIMATE_LOW``,
+``ESTIMATE_HIGH``, ``DROPPED`` and ``STATUS`` bits 0, 1 and 5 to 9 show the
+``clk`` side, which ``rst_n`` clears.
 
 Samples
 -------
@@ -69,7 +73,8 @@ Estimate
 --------
 
 ``est_valid`` is high for one cycle when a run ends, and ``est_data`` holds
-the estimate from then until the next one.
+the estimate from then until the next one. ``rst_n`` clears ``est_data`` to
+0.
 
 ======== ======================================================================
 bits     field
@@ -91,9 +96,10 @@ Spectrum stream
 When ``STREAM`` enables it for a measurement, its 4,096 accumulated bins are
 streamed after its peak search, in bin order 0 to 4,095, before the next
 measurement uses the accumulator. A word is transferred in every cycle in
-which ``spec_valid`` and ``spec_ready`` are both high. While ``spec_ready``
-is low, ``spec_valid``, ``spec_power`` and ``spec_bin`` hold their values.
-``spec_valid`` never falls before its word is taken. The run waits for the
+which ``spec_valid`` and ``spec_ready`` are both high. While ``spec_valid``
+is high and ``spec_ready`` is low, ``spec_valid``, ``spec_power`` and
+``spec_bin`` hold their values. ``spec_valid`` may rise while ``spec_ready``
+is low, and it never falls before its word is taken. The run waits for the
 stream however long ``spec_ready`` stays low.
 
 Register ring
@@ -102,8 +108,9 @@ Register ring
 The ring carries bytes on ``ring_in_data`` with ``ring_in_strobe`` and
 forwards every byte, strobe included, one ``ring_clk`` cycle later on
 ``ring_out_data`` and ``ring_out_strobe``. A packet is seven consecutive
-bytes with the strobe high. A byte with the strobe low ends a packet early,
-and such a packet is forwarded but not acted on.
+bytes with the strobe high. A packet may follow the previous one directly,
+with no strobe-low byte between them. A byte with the strobe low ends a
+packet early, and such a packet is forwarded but not acted on.
 
 ==== ===================================================================
 byte content
@@ -116,8 +123,11 @@ byte content
 
 For a packet with its address, the node replaces bytes 2 to 5 of a read
 with the register's value (sampled when byte 1 arrives) and replaces byte 6
-of every packet with a response code. Packets with other addresses pass
-unchanged.
+of every packet with a response code. The data bytes of a read are replaced
+as they pass, also when the packet is then cut short. A read of
+``CONTROL`` or ``TABLE_DATA`` returns 0, and so does a read of an index
+outside the map or with command bit 6 set. Packets with other addresses
+pass unchanged.
 
 ===== =====================================================================
 code  response
@@ -130,14 +140,14 @@ code  response
       index is not in the map
 ===== =====================================================================
 
-A write is acted on when its byte 6 arrives. A register index outside the
-map, command bit 6 set, or a write to a read-only register answers 0x04.
-Otherwise a command that needs ``clk`` answers 0x03 while the crossing is
-cleared, then 0x04 if it is not allowed now, then 0x02 while a transfer is
-open, and 0x01 when taken. Reads of ``CONTROL`` and ``TABLE_DATA`` return 0. Writes to ``CONTROL`` with the
-start bit and writes to ``TABLE_DATA`` open a transfer to ``clk``, which
-closes within about 4 ``ring_clk`` cycles, and they answer busy while a
-previous transfer is still open.
+A write is acted on when its byte 6 arrives. The commands that need
+``clk`` are a ``CONTROL`` write with the start bit and a ``TABLE_DATA``
+write. A register index outside the map, command bit 6 set, or a write to a
+read-only register answers 0x04. Otherwise a command that needs ``clk``
+answers 0x03 while the crossing is cleared, then 0x04 if it is not allowed
+now, then 0x02 while a transfer is open, and 0x01 when taken. Each such
+command that is taken opens a transfer to ``clk``, which closes within 6
+``ring_clk`` cycles of its byte 6 with ``clk`` at 100 MHz.
 
 Registers
 ~~~~~~~~~
@@ -150,7 +160,10 @@ index name              access fields
 0x00  ``IDENTITY``      R      ``0x43504531``
 0x01  ``CONTROL``       W      bit 0 start a run, bit 1 restart the table
                                load (address 0, tables not loaded), bit 2
-                               clear the sticky flags in ``STATUS``; reads 0
+                               clear the sticky flags in ``STATUS``. With
+                               bits 0 and 1 together, the run starts with
+                               the tables as loaded, and the load then
+                               restarts.
 0x02  ``FRAMES``        RW     9:0 frames per measurement less one (N - 1)
 0x03  ``RATE_WINDOW``   RW     11:0 start bin S, 27:16 length less one (W - 1),
                                window of measurement 0 (|x|^2)
@@ -158,7 +171,8 @@ index name              access fields
 0x05  ``ORDER4_WINDOW`` RW     as ``RATE_WINDOW``, measurement 2 (x^4)
 0x06  ``THRESHOLDS``    RW     15:0 H2, 31:16 H4, unsigned Q8.8
 0x07  ``STREAM``        RW     bit m enables the stream of measurement m
-0x08  ``TABLE_DATA``    W      octant word (C in 15:0, S in 31:16), written to
+0x08  ``TABLE_DATA``    W      octant word (C in 15:0, S in 31:16, two's
+                               complement), written to
                                all three tables at ``TABLE_ADDRESS``, which
                                then increments
 0x09  ``TABLE_ADDRESS`` R      9:0 next table address (0 to 512), bit 16
@@ -183,17 +197,18 @@ bits  field
 4     aborted (sticky): a run was active when ``clk`` was reset
 5     start during a run (sticky, from ``clk``)
 6     table write during a run (sticky, from ``clk``)
-7     saturation of the last run
-9:8   order of the last run
+7     saturation of the last estimate, held while a run is in progress
+9:8   order of the last estimate, held while a run is in progress
 10    tables loaded
 ===== =====================================================================
 
 Sticky bits are cleared by a ``CONTROL`` write with bit 2, and bits 5 and 6
 also by the start of a run. The node counts a run as active from the moment
-it sends a start until the ``clk`` side reports the run ended, so it refuses
-starts and table writes during a run itself. Bits 5 and 6 report the same
-refusal on the ``clk`` side, which applies only if a command reaches it
-during a run.
+it sends a start until the ``clk`` side reports the run ended, and whenever
+the valid status shows running, as after a ring reset during a run. It
+refuses starts and table writes itself while it counts a run as active.
+Bits 5 and 6 report the same refusal on the ``clk`` side, which applies
+only if a command reaches it during a run.
 
 Where requests meet
 -------------------
@@ -207,9 +222,13 @@ start before all 512 table words are loaded      answered 0x04, no run
 second transfer while one is open                answered 0x02, not taken
 any command needing ``clk`` while ``rst_n`` or   answered 0x03, not taken
 the crossing is in reset
-transfer open when either reset arrives          dropped, STATUS bit 3 set,
+transfer open when ``rst_n`` arrives             dropped, STATUS bit 3 set,
                                                  table address 0 and tables
                                                  not loaded
+transfer open when ``ring_rst_n`` arrives        applied whole or dropped
+                                                 without a flag, table
+                                                 address 0 and tables not
+                                                 loaded
 ``rst_n`` during a run                           run ends without estimate,
                                                  STATUS bit 4 set, state idle
                                                  once the status arrives again

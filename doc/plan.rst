@@ -11,7 +11,7 @@ leaves on a 64-bit estimate bus. The block is one flat level named
 ``proustite_cpe`` in IHP SG13G2, clocked at 100 MHz.
 
 This document is the specification. The ports, registers and the ring
-protocol are in the interface description (``doc/interface.rst``), and the
+protocol are in the interface description, and the
 reference model in ``model/`` implements every number format and scale law
 given here bit for bit.
 
@@ -45,7 +45,7 @@ Two operations recur below and are defined once here.
 * ``round_shift(v, s)`` is ``v`` shifted right arithmetically by ``s`` bits
   after adding ``2^(s-1)``, and ``v`` itself for ``s = 0`` (round half up).
 * ``sat16(v)`` clamps ``v`` to the range -32,767 to +32,767. The value
-  -32,768 never appears in the datapath, which keeps every magnitude within
+  -32,768 never appears in the FFT data, which keeps every magnitude within
   15 bits.
 
 Nonlinearity
@@ -172,7 +172,8 @@ for even ``o`` and ``q = 512 - r`` for odd ``o``. Then
 
 * ``q = 0`` (``a`` a multiple of 1,024) is an exact unit twiddle,
 * ``q = 512`` (``a`` an odd multiple of 512) uses ``C = S = 23170``,
-* otherwise ``C`` and ``S`` are table word ``q``.
+* otherwise ``C`` and ``S`` are the halves of table word ``q``, read as
+  two's complement.
 
 The cosine and sine of the angle, ``c`` and ``s``, follow from the octant:
 
@@ -289,9 +290,13 @@ copy until the run ends. A run then proceeds as follows.
    stream if enabled, of measurement m - 1 have finished, because it
    overwrites the accumulator.
 3. After the last frame of measurement m, the peak search runs over window
-   m. If the stream is enabled for m, the 4,096 bins are then streamed on the
-   ``spec_`` port in bin order, and the sequencer waits for the stream to end
-   however long ``spec_ready`` stays low.
+   m. The peak search over a window of W bins takes W + 86 cycles, from its
+   ``peak_start`` pulse to its ``peak_done`` pulse, for any data, threshold
+   and window position. ``peak_start`` follows the last frame's
+   ``frame_done`` by one cycle. If the stream is enabled for m, the 4,096
+   bins are then streamed on the ``spec_`` port in bin order, and the
+   sequencer waits for the stream to end however long ``spec_ready`` stays
+   low.
 4. After measurement 2 (peak search and stream), the estimate is issued and
    the state becomes done.
 
@@ -342,8 +347,9 @@ Clocks, resets and crossings
 
 ``clk`` drives every unit except the ring node, which runs on ``ring_clk``.
 Configuration crosses to ``clk``, and status and results cross back, each by
-a toggle request and acknowledge behind two-flop synchronisers, with the
-data held stable in the sending domain while the request is open.
+a toggle request and acknowledge behind two-flop synchronisers. The sending
+domain loads the data one edge of its own clock before it toggles the
+request, and holds it until the acknowledge returns.
 
 Each reset pin has a synchroniser in its own domain (asynchronous assert,
 release after two edges). A reset of one domain alone clears that domain and
@@ -362,8 +368,8 @@ idles both halves of every crossing without disturbing the other domain:
 
 The ring node refuses every command that needs ``clk`` while its half of
 the crossing is cleared, and answers that it was refused. A command in
-flight when the crossing is cleared is dropped and flagged, and the host
-repeats it. A crossing reset also sets the table address to 0 and marks the
+flight when ``rst_n`` arrives is dropped and flagged, and the host repeats
+it. A crossing reset also sets the table address to 0 and marks the
 tables not loaded, so a start is refused until all 512 words have been
 loaded again. After every crossing reset the ``clk`` side sends its current
 status and last result again, and the ring side marks its copy of the status
@@ -509,8 +515,8 @@ rules are:
 * ``cpe_clock_gate`` drives the gate's test enable from ``scan_mode``, so
   every gate, clones included, is transparent in scan.
 * Registers that loaded in every cycle now load only while valid data is
-  in them. Every port still shows the value of release 1.0 in every cycle,
-  outside its valid too.
+  in them. With the gates, every port of the RTL of release 1.1 showed the
+  value of release 1.0 in every cycle, outside its valid too.
 
 =================================== ======= ========= ==================================
 gate                                flops   workload  enable
@@ -527,7 +533,7 @@ gate                                flops   workload  enable
 ``gate``                                              in stages 3 to 5
 ``u_capture.u_capture_write_gate``  32      36.0%     a result for the capture banks
 ``u_capture.u_capture_read_gate``   128     9.0%      a capture bank read in flight
-``u_twiddle1`` to ``3``             236 to  45.8%     a twiddle, angle or stage valid,
+``u_twiddle1`` to ``3``             236 to  45.7%     a twiddle, angle or stage valid,
 ``.u_product_gate``                 246               or a table load
 ``u_crossbar.u_bank_read_gate``     158     45.1%     a bank read or its data in flight
 ``u_crossbar.u_bank_write_gate``    158     45.0%     a bank write issued
@@ -535,7 +541,7 @@ gate                                flops   workload  enable
 =================================== ======= ========= ==================================
 
 Each enable is ANDed with its unit's group enable where the unit has one.
-The duties are the share of the workload run's 102,423 cycles after reset
+The duties are the share of the workload run's 102,431 cycles after reset
 in which each enable is high, as ``make enable-activity`` measures them.
 The older gates keep theirs: capture 64.7%, the FFT units 55.5%, the
 working banks 54.3%, the octant tables 39.5%, the capture banks 45.0%,
@@ -558,8 +564,9 @@ clock-gating check, setup and hold, in both modes at every corner. A gate
 whose registers lie in more than one region of the tree is cloned per
 region, as before (section Clock tree).
 
-The port records of all 12 bench runs, every output at every change and
-every clock edge, equal those of release 1.0 (``make port-trace-compare``).
+On the RTL of release 1.1, the port records of all 12 bench runs, every
+output at every change and every clock edge, equalled those of release
+1.0 (``make port-trace-compare`` with release 1.0 as its reference).
 
 Tie cells
 ~~~~~~~~~
@@ -624,7 +631,7 @@ twiddle unit (about 4,500) from the measured count gives roughly 35,000, an
 estimate that no synthesis has checked. At the freeze the flat count is
 4,678 flops and 21 clock gates, and the flow adds 4,446 tie cells for
 constant pins, mostly the resets of flops that have none. With the gates by
-register group the count is 4,694 flops and 33 clock gates, and the shared
+register group the count is 4,696 flops and 33 clock gates, and the shared
 tie cells number about 1,500 (section Power).
 
 RTL freeze and outline
@@ -735,4 +742,4 @@ module                           job
 ``cpe_reset_sync``
 ================================ ============================================
 
-The signals between the units are given in ``doc/units.rst``.
+The signals between the units are given in the document Proustite-CPE units.

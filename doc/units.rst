@@ -6,7 +6,7 @@ each unit can be built and tested on its own. Unless a row says otherwise, a
 signal is driven from a flop in the sending unit (registered output), a
 pulse is high for exactly one ``clk`` cycle, and ``held`` means stable from
 the pulse that announces it until the next such pulse. The functions and
-number formats are in the specification (``doc/plan.rst``).
+number formats are in the specification.
 
 Clocks and resets at the top
 ----------------------------
@@ -116,27 +116,27 @@ Sequencer
 
 ``cpe_sequencer`` drives the other units:
 
-============================= ===== ============ ==============================
-signal                        width to           meaning
-============================= ===== ============ ==============================
-``run_start``                 1     capture      pulse: a run starts
-``frames_minus_one``          10    capture,     N - 1, held for the run
-                                    estimate
-``frames_log2``               4     accumulator  ceil(log2 N), held
-``frame_start``               1     fft          pulse: transform the frame
-                                                 that the capture holds
-``table_write``               1     fft          pulse: write all three tables
-``table_address``,            9, 32 fft          held with ``table_write``
+================================== ===== ============ ==============================
+signal                             width to           meaning
+================================== ===== ============ ==============================
+``run_start``                      1     capture      pulse: a run starts
+``frames_minus_one``               10    capture,     N - 1, held for the run
+                                         estimate
+``frames_log2``                    4     accumulator  ceil(log2 N), held
+``frame_start``                    1     fft          pulse: transform the frame
+                                                      that the capture holds
+``table_write``                    1     fft          pulse: write all three tables
+``table_address``,                 9, 32 fft          held with ``table_write``
 ``table_data``
-``peak_start``                1     peak search  pulse, with the window of the
-                                                 measurement
-``peak_window_start``,        12,12 peak search  held from ``peak_start``
+``peak_start``                     1     peak search  pulse, with the window of the
+                                                      measurement
+``peak_window_start``,             12,12 peak search  held from ``peak_start``
 ``peak_window_length_minus_one``
-``peak_threshold``            16    peak search  H of the measurement (0 for
-                                                 measurement 0), held
-``stream_start``              1     spectrum     pulse: stream the accumulator
-``est_valid``, ``est_data``   1, 64 ports        the estimate
-============================= ===== ============ ==============================
+``peak_threshold``                 16    peak search  H of the measurement (0 for
+                                                      measurement 0), held
+``stream_start``                   1     spectrum     pulse: stream the accumulator
+``est_valid``, ``est_data``        1, 64 ports        the estimate
+================================== ===== ============ ==============================
 
 and receives ``frame_ready`` and the frame tag from the capture,
 ``frame_done`` from the accumulator, ``peak_done``, ``peak_line`` and
