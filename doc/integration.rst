@@ -191,13 +191,15 @@ high for scan (every clock gate transparent, the reset synchronisers'
 outputs released) and ``scan_en`` high to shift, and run both clocks at
 40 ns in shift. Hold ``rst_n`` and ``ring_rst_n`` high during scan. Neither
 timing mode (``func``, ``shift``) checks the tree of ``scan_en``, because
-both hold it constant. After each change of ``scan_en``, allow
-SCAN_EN_SETTLE_NS ns, the delay of its tree on the final layout at the slow
-corner, before the next rising edge of either clock. Hold ``scan_mode`` and
-``scan_en`` low in use. Each chain ends on an AND gate with ``scan_en``, so
-``scan_out`` stays low in use and shows the chain only while ``scan_en`` is
-high; the first shift cycle after a capture shows the last flop's
-captured value as usual. The SRAMs' BIST ports are tied off inside the
+both hold it constant. After each change of ``scan_en``, allow 5.33 ns
+before the next rising edge of either clock at the block's pins, which is
+what its slowest load needs through the tree on the final layout of
+either revision at the slow corner with 5% derate (``make
+scan-en-delay``). ``scan_out`` follows ``scan_en`` within 6.52 ns. Hold
+``scan_mode`` and ``scan_en`` low in use. Each chain ends on an AND gate
+with ``scan_en``, so ``scan_out`` stays low in use and shows the chain only
+while ``scan_en`` is high; the first shift cycle after a capture shows the
+last flop's captured value as usual. The SRAMs' BIST ports are tied off inside the
 block.
 
 Hand-off views

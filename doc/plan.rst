@@ -631,7 +631,7 @@ twiddle unit (about 4,500) from the measured count gives roughly 35,000, an
 estimate that no synthesis has checked. At the freeze the flat count is
 4,678 flops and 21 clock gates, and the flow adds 4,446 tie cells for
 constant pins, mostly the resets of flops that have none. With the gates by
-register group the count is 4,696 flops and 33 clock gates, and the shared
+register group the count is 4,698 flops and 33 clock gates, and the shared
 tie cells number about 1,500 (section Power).
 
 RTL freeze and outline

@@ -197,3 +197,13 @@ views-tests: $(VIEWS_FILES)
 	  VIEWS_WORK=$(VIEWS_TESTS)/driver $(VIEWS_OPENROAD) flow/views_liberty.tcl
 	test ! -e $(VIEWS_TESTS)/driver/driver.lib
 	@echo "views-tests: PASS, the views, their check, the SDCs, the pin order and the I/O paths rejected their bad inputs"
+
+# Time that scan_en needs before a clock edge, on the revision's final
+# layout at the slow corner, for the integration notes
+.PHONY: scan-en-delay
+scan-en-delay: $(VIEWS_STEM)_slow_1p08V_125C.spef
+	mkdir -p $(VIEWS_WORK)
+	set -o pipefail; SCAN_EN_CORNER=slow_1p08V_125C SCAN_EN_ODB=$(VIEWS_ODB) \
+	  SCAN_EN_SPEF=$(VIEWS_STEM)_slow_1p08V_125C.spef \
+	  $(VIEWS_OPENROAD) scripts/scan_en_delay.tcl | tee $(VIEWS_WORK)/scan_en_delay.log
+	@grep -q '^scan_en_delay: PASS' $(VIEWS_WORK)/scan_en_delay.log
