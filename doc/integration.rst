@@ -75,14 +75,11 @@ clocks running. Either reset may be applied alone; the other domain keeps
 running.
 
 The block's clock insertion delay is planned at 3.0 ns or less at the slow
-corner, which the port budgets below assume. On the final layout of the
-base revision of release 1.0 (commit d3e0e45) it is 1.132 to 2.487 ns for
-``clk`` and 0.356 to 1.153 ns for ``ring_clk`` at the slow corner. The ECO
-revision keeps the base's clock tree, and reads 1.133 to 2.486 ns for
-``clk``. With the planned tree buffers and the gates by register group of
-release 1.1 (commit 97fd0a8), the base reads 1.152 to 2.541 ns for ``clk``
-and 0.356 to 1.226 ns for ``ring_clk``, and the ECO revision 1.175 to
-2.549 ns for ``clk`` (the clean ``make signoff`` of that commit).
+corner, which the port budgets below assume. On the final layouts of
+release 1.2 it is 1.244 to 2.644 ns for ``clk`` and 0.393 to 1.316 ns for
+``ring_clk`` at the slow corner, in both revisions, since the ECO revision
+keeps the base's clock tree (``make check-clock-report`` in the clean
+``make signoff`` of commit b7f5c61).
 
 Port budgets
 ------------
@@ -134,12 +131,11 @@ limit of 2% per rail (24 mV) is shared between the chip's grid and the
 block.
 
 At the workload's activity (the bench's ``workload`` run, typical corner,
-extracted parasitics) the block of release 1.0 draws 46.6 mW, of which the
-SRAMs take 14.7 mW and the clock network 12.9 mW. Release 1.1 (commit
-97fd0a8) draws 35.5 mW in the base revision and 36.0 mW in the ECO
-revision, with 5.7 mW in the clock network and 14.6 mW in the SRAMs. The sign-off's static drop is
-0.40 mV (0.033%) on ``VDD`` and 0.37 mV on ``VSS`` at the worst point
-(the clean rebuild of commit 95ff43c by ``make signoff``). The TopMetal1
+extracted parasitics) the block of release 1.2 draws 35.7 mW in the base
+revision and 36.1 mW in the ECO revision, of which the SRAMs take 14.6 mW
+and the sign-off's clock group 5.9 mW. The sign-off's static drop is
+0.26 mV (0.022%) on ``VDD`` and 0.34 mV (0.028%) on ``VSS`` at the worst
+point. Both are from the clean ``make signoff`` of commit b7f5c61. The TopMetal1
 straps cover 16.87% of the block, under the kit's minimum of 25%, so
 chip-level fill must add to them (section Metal density).
 
@@ -150,20 +146,19 @@ The block adds no metal fill of its own. The flow places filler cells
 only, which carry nothing but their Metal1 supply rails, and its metal fill
 step is off. Every metal layer of the block is under the kit's minimum
 density and none is over a maximum, so your chip's fill must add the
-metal below. The figures are from ``make check-density`` on the final
-layout of the clean rebuild of commit 95ff43c (the record Metal density of
-the final layout has the same check on the rebuild of commit 1415686).
+metal below. The figures are from ``make check-density`` on the base
+revision's final layout in the clean ``make signoff`` of commit b7f5c61.
 They are percent of the block's area, 3,130 x 2,408 um, and of its 42
 windows of 800 x 800 um at a 400 um step.
 
 ========== ======= ============================= ==================================
 layer      block   to add for the global minimum to add in the sparsest window
 ========== ======= ============================= ==================================
-Metal1     23.98   11.02 (830,790 um2), M1.j     14.20, 19 windows under M1Fil.h
-Metal2     18.01   16.99 (1,280,905 um2), M2.j   21.51, 37 windows under M2Fil.h
-Metal3     20.76   14.24 (1,073,068 um2), M3.j   21.06, 29 windows under M3Fil.h
-Metal4     20.29   14.71 (1,109,068 um2), M4.j   21.92, 33 windows under M4Fil.h
-Metal5     11.06   23.94 (1,804,720 um2), M5.j   18.07, all 42 under M5Fil.h
+Metal1     23.90   11.10 (836,347 um2), M1.j     14.51, 21 windows under M1Fil.h
+Metal2     18.09   16.91 (1,274,583 um2), M2.j   21.64, 37 windows under M2Fil.h
+Metal3     20.99   14.01 (1,056,122 um2), M3.j   21.20, 28 windows under M3Fil.h
+Metal4     20.36   14.64 (1,103,681 um2), M4.j   21.96, 33 windows under M4Fil.h
+Metal5     11.22   23.78 (1,792,219 um2), M5.j   17.97, all 42 under M5Fil.h
 TopMetal1  16.87   8.13 (612,934 um2), TM1.c     no window rule
 TopMetal2  0       all of TM2.c (25)             no window rule
 ========== ======= ============================= ==================================
@@ -171,15 +166,15 @@ TopMetal2  0       all of TM2.c (25)             no window rule
 The global minimums are 35% for Metal1 to Metal5 and 25% for TopMetal1
 and TopMetal2, and the window minimum is 25%. Place the fill over the
 block's area, between its wires, and not only around it, since no Metal5
-window inside the block reaches 25% (the densest holds 17.66%). The
+window inside the block reaches 25% (the densest holds 17.93%). The
 north-east window, which holds the keep-out, is the sparsest on every
-layer. The densest window of the block holds 38.09% (Metal4), well under
+layer. The densest window of the block holds 38.04% (Metal4), well under
 the 75% maximum. Run the kit's density rules on the chip after its fill,
 since the chip's windows do not line up with the block's.
 
 The ECO revision's layout differs by its sample nets and buffers only. Its
-densities lie within 0.15 points of the base's (Metal3 20.91%, Metal5
-11.07%, from ``make check-density`` on its final layout in release 1.0),
+densities lie within 0.15 points of the base's (Metal3 21.13%, Metal5
+11.25%, from ``make check-density`` on its final layout in the same run),
 and no layer is over a maximum.
 
 Test
@@ -321,13 +316,15 @@ any ECO or new extraction. Clock insertion is in the models as the
 corner         ``clk`` insertion, min/max   ``ring_clk`` insertion,
                                             min/max
 ============== ============================ ============================
-slow           1.777 / 2.352 ns             0.663 / 0.801 ns
-typical        1.157 / 1.556 ns             0.475 / 0.565 ns
-fast           0.798 / 1.104 ns             0.358 / 0.425 ns
+slow           1.793 / 2.529 ns             0.731 / 0.933 ns
+typical        1.166 / 1.664 ns             0.506 / 0.623 ns
+fast           0.812 / 1.178 ns             0.367 / 0.439 ns
 ============== ============================ ============================
 
-These are the rising edges in the base revision's models of release 1.0.
-The ECO revision's models differ from them by less than 1 ps. The models describe functional mode only. ``scan_en`` and
+These are the rising edges in the base revision's models of release 1.2
+(the clean ``make signoff`` of commit b7f5c61). The ECO revision's models
+give the same ``ring_clk`` arcs and ``clk`` maxima within 1 ps, and
+``clk`` minima 12 ps (slow), 7 ps (typical) and 2 ps (fast) later. The models describe functional mode only. ``scan_en`` and
 ``scan_mode`` are held low there, so the models have no arc on them or on
 ``scan_out``. Time scan shift at the chip from ``REVISION_shift_CORNER.sdc`` with
 the netlist and the SPEF. ``VDD`` and ``VSS`` appear in the models as

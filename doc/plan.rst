@@ -700,8 +700,9 @@ them at the west end of S2, about 3 mm in all. The ECO drives these nets
 with buffers and meets the tighter budgets by buffering and resizing only.
 In release 1.0 it put 170 ``sg13g2_buf_4`` along them and 4 antenna
 diodes, and the sample inputs kept 0.695 ns of setup slack at slow/func.
-In release 1.1 it added 174 buffers along them
-(``doc/images/eco_sample_nets.png``), and the sample inputs keep 0.564 ns.
+In release 1.1 it added 174 buffers along them and the sample inputs
+kept 0.564 ns. In release 1.2 it adds 175
+(``doc/images/eco_sample_nets.png``), and the sample inputs keep 0.622 ns.
 The clock tree, the SRAMs and every flop stay: no flop is added or removed,
 and no tree cell is added, removed, resized or moved. At most 3% of the
 base revision's instances, fill and tap cells aside, may be resized,

@@ -441,3 +441,62 @@ without the release bars, on run J1's final layouts
 (``signoff run signoff/proustite_cpe.toml -j 4 --only drc`` and the same
 with ``signoff/proustite_cpe_eco.toml`` and ``-j 3``, side by side with
 this run's base build): 862 rules, 0 markers, in 3,399 s and 4,211 s.
+
+Commit b7f5c61, release 1.2
+---------------------------
+
+The RTL with the two repairs (octant table words read as two's
+complement, and each crossing's held data loaded one edge before its
+request toggles) and the flow of release 1.1 unchanged. ``make signoff``
+ran in a fresh clone beside the locked limits, with an empty HOME, from
+20:37 on 2026-12-27 to 00:31 on 2026-12-28 (3 h 54 min) on the 15 CPUs,
+with ``--release``, and exited 0. Bench and model simulations for the new
+tests shared CPUs 0 to 6 during the build's first hour.
+
+======================================= ===================
+step                                    finished
+======================================= ===================
+synthesis, floorplan, placement         20:53
+clock tree                              20:59
+routing, fill, base variant's GDS       22:04
+sign-off extraction, timing ECO, GDS    22:36
+ECO revision's stage and GDS            23:13
+base sign-off                           23:13 (DRC 2,217 s)
+ECO revision's sign-off                 about 23:55
+checks, views, ECO share, I/O paths     00:31
+======================================= ===================
+
+::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS proustite_cpe: 31 passed; not applicable: frozen, levels, faults
+  SIGNOFF PASS proustite_cpe_eco: 32 passed; not applicable: levels, faults
+
+========================== ============== ============== ============== ==============
+mode, corner               base setup     base hold      ECO setup      ECO hold
+========================== ============== ============== ============== ==============
+func, slow                 +0.253         +0.284         +0.253         +0.286
+func, typ                  +2.541         +0.224         +2.052         +0.224
+func, fast                 +3.481         +0.104         +2.836         +0.106
+shift, slow                +7.455         +0.284         +7.455         +0.286
+shift, typ                 +8.510         +0.224         +8.510         +0.225
+shift, fast                +9.086         +0.104         +9.086         +0.106
+========================== ============== ============== ============== ==============
+
+The record check compared each run with the figures of release 1.1 in
+``signoff.csv`` and found every one within 2% (setup 0.253 against 0.243
+ns, power 35.68 against 35.51 mW and 36.12 against 35.95 mW). Global
+routing had no overflow, detailed routing ended with 0 violations, and the
+timing ECO added 453 cells, resized 111 and removed 19, with 25 loads
+given a tie of their own and no antenna net to buffer. The ECO revision's
+stage put 175 buffers on the sample nets (0.30% of 58,691 cells).
+
+Every project check passed on both final layouts, with every bad-input
+test: four-state on the RTL and both final netlists, utilization (51.13%
+and 51.17%), scan flush (4,698 flops, 8 chains), the clock report (slow
+``clk`` 1.244 to 2.644 ns and ``ring_clk`` 0.393 to 1.316 ns in both),
+TopMetal2 and keep-out, density (Metal5 11.22% and 11.25%), ties (1,484,
+every load within 34.96 um), the supply feed points, the views with their
+twelve SDC comparisons (0.000 ps), the floorplan check in the ECO
+revision's mode and the ECO's share. ``runs/io_paths.rst`` was written
+again from these layouts. The kit's extra DRC rules were not run on them.

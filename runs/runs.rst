@@ -373,3 +373,13 @@ standard cell area without the macros.
      - 0
      - 819,697 (ECO revision 822,282)
      - clean_rebuilds.rst
+   * - 2026-12-27
+     - repaired RTL, commit b7f5c61, release 1.2
+     - clean make signoff (3 h 54 min); SIGNOFF PASS under the release bars for both revisions, record within 2% of release 1.1's figures; every project check passed
+     - 0.253
+     - 0.0
+     - 0.104
+     - 0
+     - 0
+     - 822,292 (ECO revision 824,875)
+     - clean_rebuilds.rst
