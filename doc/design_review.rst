@@ -158,11 +158,12 @@ lists them), and model checks by their ``make model-check`` names.
      - Clock-path slew is measured at all three corners in both modes, and
        the tree is built against the limit at the slow corner.
      - ``make check-clock-report`` on the final layout measures every
-       clock-tree pin at all three corners in both modes and passed on the
-       clean rebuild of commit 1415686. The timing ECO gives a register
-       clock pin at the end of a long wire a buffer of its own (over
-       150 ps at the slow corner), and the sign-off's typical-corner check
-       then read 104.2 ps at worst against 150.
+       clock-tree pin at all three corners in both modes, and passed on
+       both final layouts of the clean ``make signoff`` of commit b7f5c61.
+       The timing ECO gives a register clock pin at the end of a long wire
+       a buffer of its own (over 150 ps at the slow corner), and the
+       sign-off's typical-corner check read 90.9 ps at worst against 150
+       in that run.
 
 Power plan
 ----------
