@@ -500,3 +500,20 @@ every load within 34.96 um), the supply feed points, the views with their
 twelve SDC comparisons (0.000 ps), the floorplan check in the ECO
 revision's mode and the ECO's share. ``runs/io_paths.rst`` was written
 again from these layouts. The kit's extra DRC rules were not run on them.
+
+At commit f7d2c4c, whose later commits change documents and run records
+only, the sign-off of both revisions ran again with ``--release`` on this
+run's layouts, from 00:34 to 01:12 on 2026-12-28, so that its bench,
+coverage, mutant and netlist runs include the signed-table case in
+``tones`` and the configuration starts in ``resets``::
+
+  PASS  bench        16 of 16 items passed, 367 s
+  PASS  gatesim      24 of 24 items passed, 1312 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS proustite_cpe: 31 passed; not applicable: frozen, levels, faults
+  PASS  gatesim      24 of 24 items passed, 1506 s
+  SIGNOFF PASS proustite_cpe_eco: 32 passed; not applicable: levels, faults
+
+``runs/signoff.csv`` was not recorded again, because the sign-off refuses
+``--record`` in a run with the release bars, and holds release 1.1's
+figures, which both runs matched within 2%.
