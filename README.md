@@ -168,7 +168,10 @@ Every figure is from run CLEAN, except the outline (FREEZE):
   run was made.
 - FREEZE: the outline derived from the first route's area, `doc/plan.rst`
   (section RTL freeze and outline).
-- CI: `.ci/run` in a clean clone of commit f7d2c4c, with an empty HOME.
+- CI: `.ci/run` passed in a clean clone of commit f7d2c4c, with an empty
+  HOME, in 3,000 s at low priority while RESIGN and other sign-off runs
+  shared the 15 CPUs. The commits after f7d2c4c change documents and run
+  records only.
 
 Closure with margin rests on these changes, each with its record in
 `runs/`:
