@@ -141,7 +141,7 @@ path of every port group in both revisions.
 | equivalence, crossings | clean | final netlist equal to the synthesized one and to the RTL; crossings pass | the same |
 | routing, antennas | clean | no overflow, 0 router and 0 antenna violations | 0 router and 0 antenna violations |
 | DRC, LVS | clean | DRC 0 markers, LVS clean | DRC 0 markers, LVS clean |
-| kit's extra DRC rules | clean (left out under the release bars for over 10,000 cells) | not run on the layouts of 1.2; 0 markers of 862 rules on release 1.1's | not run on 1.2; 0 markers on 1.1's |
+| kit's extra DRC rules | clean (left out under the release bars for over 10,000 cells) | not run to the end on the layouts of 1.2 (stopped unfinished); 0 markers of 862 rules on release 1.1's | the same |
 | scan | 8 chains, flushed on the final netlist | 8 chains, 4,698 flops flushed | 8 chains, 4,698 flops flushed |
 | four-state | no control output unknown after reset | none, on the RTL and on the final netlist | none on the final netlist |
 | tie cells | at most 8 loads within 25 um (45 um after legalization) | 1,484 ties, every load within 34.96 um | the same |
@@ -202,8 +202,10 @@ Closure with margin rests on these changes, each with its record in
   than 5.5 ns, or have the ECO add a pipeline register, which the frozen
   logic forbids.
 - The kit's extra DRC rules (862, left out under the release bars) were
-  not run on the layouts of release 1.2. On release 1.1's they gave 0
-  markers.
+  not run to the end on the layouts of release 1.2: `signoff run CONFIG
+  --only drc` was started on both after RESIGN and stopped unfinished
+  after an hour, so it gives no result. On release 1.1's layouts they gave
+  0 markers.
 - The crossing repair rests on each reset tree's delay being under one
   period, which the sign-off's recovery checks bound, and on the bench of
   `cpe_ring_sync` alone (`make ring-sync-race`), which models the reset's
