@@ -499,7 +499,10 @@ TopMetal2 and keep-out, density (Metal5 11.22% and 11.25%), ties (1,484,
 every load within 34.96 um), the supply feed points, the views with their
 twelve SDC comparisons (0.000 ps), the floorplan check in the ECO
 revision's mode and the ECO's share. ``runs/io_paths.rst`` was written
-again from these layouts. The kit's extra DRC rules were not run on them.
+again from these layouts. The kit's extra DRC rules
+(``signoff run CONFIG --only drc`` without the release bars) were started
+on both layouts after RESIGN and stopped unfinished after an hour, with
+three of six extra-rule decks still running, so they have no result here.
 
 At commit f7d2c4c, whose later commits change documents and run records
 only, the sign-off of both revisions ran again with ``--release`` on this
