@@ -172,9 +172,9 @@ index name              access fields
 0x06  ``THRESHOLDS``    RW     15:0 H2, 31:16 H4, unsigned Q8.8
 0x07  ``STREAM``        RW     bit m enables the stream of measurement m
 0x08  ``TABLE_DATA``    W      octant word (C in 15:0, S in 31:16, two's
-                               complement), written to
-                               all three tables at ``TABLE_ADDRESS``, which
-                               then increments
+                               complement, each within -32,767 and
+                               +32,767), written to all three tables at
+                               ``TABLE_ADDRESS``, which then increments
 0x09  ``TABLE_ADDRESS`` R      9:0 next table address (0 to 512), bit 16
                                tables loaded
 0x0A  ``STATUS``        R      see below

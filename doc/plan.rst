@@ -173,7 +173,8 @@ for even ``o`` and ``q = 512 - r`` for odd ``o``. Then
 * ``q = 0`` (``a`` a multiple of 1,024) is an exact unit twiddle,
 * ``q = 512`` (``a`` an odd multiple of 512) uses ``C = S = 23170``,
 * otherwise ``C`` and ``S`` are the halves of table word ``q``, read as
-  two's complement.
+  two's complement. C and S must lie within -32,767 and +32,767, so that
+  every product fits in 16 bits.
 
 The cosine and sine of the angle, ``c`` and ``s``, follow from the octant:
 
@@ -514,9 +515,9 @@ rules are:
   an enable have resets.
 * ``cpe_clock_gate`` drives the gate's test enable from ``scan_mode``, so
   every gate, clones included, is transparent in scan.
-* Registers that loaded in every cycle now load only while valid data is
-  in them. With the gates, every port of the RTL of release 1.1 showed the
-  value of release 1.0 in every cycle, outside its valid too.
+* Registers that would load in every cycle load only while valid data is
+  in them. The port comparison below checks the value of every port in
+  every cycle, outside its valid too.
 
 =================================== ======= ========= ==================================
 gate                                flops   workload  enable
@@ -564,9 +565,11 @@ clock-gating check, setup and hold, in both modes at every corner. A gate
 whose registers lie in more than one region of the tree is cloned per
 region, as before (section Clock tree).
 
-On the RTL of release 1.1, the port records of all 12 bench runs, every
-output at every change and every clock edge, equalled those of release
-1.0 (``make port-trace-compare`` with release 1.0 as its reference).
+``make port-trace-compare`` records every output port at each change and
+at each rising edge of both clocks, in all 12 bench runs, and compares the
+records with those of the RTL of commit b7f5c61 (release 1.2). It fails on
+any difference, so a change that must keep the function, such as a gate
+or a load condition, is seen to change no port in any cycle.
 
 Tie cells
 ~~~~~~~~~
@@ -689,20 +692,17 @@ position                       centred in the strip, at least 20 um from
                                each end
 ============================== ============================================
 
-On the final layout of release 1.0 (commit d3e0e45), the script that
-moves them (``flow/eco_pins.tcl``) puts the pins from x 2,455.20 to
-2,697.12 um, about 41 um clear of row 4 and of the keep-out, as on every
-base since commit 1415686.
+The script that moves them (``flow/eco_pins.tcl``) puts the pins from
+x 2,455.20 to 2,697.12 um, about 41 um clear of row 4 and of the keep-out
+(final layout of release 1.2).
 
 The pin registers do not move. Each sample net runs south down the strip,
 east of row 4, to spine S2 and then west along S2 to its register, most of
 them at the west end of S2, about 3 mm in all. The ECO drives these nets
 with buffers and meets the tighter budgets by buffering and resizing only.
-In release 1.0 it put 170 ``sg13g2_buf_4`` along them and 4 antenna
-diodes, and the sample inputs kept 0.695 ns of setup slack at slow/func.
-In release 1.1 it added 174 buffers along them and the sample inputs
-kept 0.564 ns. In release 1.2 it adds 175
-(``doc/images/eco_sample_nets.png``), and the sample inputs keep 0.622 ns.
+On the final layout of release 1.2 it adds 175 buffers along them
+(``doc/images/eco_sample_nets.png``), and the sample inputs keep 0.622 ns
+of setup slack at slow/func.
 The clock tree, the SRAMs and every flop stay: no flop is added or removed,
 and no tree cell is added, removed, resized or moved. At most 3% of the
 base revision's instances, fill and tap cells aside, may be resized,

@@ -211,9 +211,11 @@ Closure with margin rests on these changes, each with its record in
   `cpe_ring_sync` alone (`make ring-sync-race`), which models the reset's
   spread by offsets of 0.2 to 8 ns. No simulation with the layout's delays
   shows it.
-- A table word with C and S both 0x8000 (-32,768) would turn a full-scale
-  butterfly output into +32,768, which the 16-bit product wraps and the
-  reference model does not. No test holds such a word.
+- The specification, the interface description and the reference model
+  allow table halves within -32,767 and +32,767 only, since a half of
+  -32,768 (0x8000) can make a twiddle product of +32,768, which the 16-bit
+  product wraps and the reference model does not. The block does not
+  refuse such a word: keeping it out is the host's part. No test writes one.
 - The tree stage's power estimate (`flow/clock_power.tcl`) needs the
   workload activity of a netlist with the same register names, so it
   could not judge the gated build before routing.
