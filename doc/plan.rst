@@ -469,7 +469,7 @@ Clock tree buffers
 ~~~~~~~~~~~~~~~~~~
 
 The tree builder takes the kit's largest buffer at every level unless it
-is given a list. Each level now gets the smallest buffer that keeps its
+is given a list. Each level here gets the smallest buffer that keeps its
 slew well inside the 150 ps clock-pin limit at the typical corner, from
 the kit's Liberty tables at an input slew of 80 ps:
 
@@ -496,8 +496,9 @@ the trunk and of the gates placed in their registers' middle. Leaves keep
 Clock gating by register group
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.0 an ungated flop drew 3 to 4 uW and a gated one 0.7 to
-0.8 uW, and a stopped gate also stops its part of the tree. Every group
+An ungated flop draws 3 to 4 uW and a gated one 0.7 to 0.8 uW (power
+report of the layout of release 1.0), and a stopped gate also stops its
+part of the tree. Every group
 that holds its value for long stretches of the workload therefore gets a
 gate of its own, on the free ``clk`` and never behind another gate. The
 rules are:
@@ -574,8 +575,8 @@ or a load condition, is seen to change no port in any cycle.
 Tie cells
 ~~~~~~~~~
 
-Each constant pin of release 1.0 had a tie cell of its own, 6,532 in all,
-mostly the resets of flops that have none. After global placement each
+With a tie cell for each constant pin, the block would have 6,532 (the
+netlist of release 1.0), mostly for the resets of flops that have none. After global placement each
 tie cell is shared by at most 8 loads within 25 um of it. The kit's fanout
 limit of 8 binds a tie's output too, while 8 inputs and their wire stay
 far below its load limit. The distance keeps the added wire short and each
@@ -650,7 +651,7 @@ counted as standard-cell plus macro area over the core less the keep-out.
 That route held 830,828 um2 of standard cells (fill left out) and
 2,913,229 um2 of macros, 3,744,057 um2 in all, which calls for
 7,200,110 um2 of core less the keep-out. The outline adds about 1.5% for
-the hold and setup margins that the flow now repairs to.
+the hold and setup margins that the flow repairs to.
 
 ============================== ===================================
 item                           value
