@@ -502,7 +502,8 @@ revision's mode and the ECO's share. ``runs/io_paths.rst`` was written
 again from these layouts. The kit's extra DRC rules
 (``signoff run CONFIG --only drc`` without the release bars) were started
 on both layouts after RESIGN and stopped unfinished after an hour, with
-three of six extra-rule decks still running, so they have no result here.
+three of six extra-rule decks still running; run RECORD below gave
+them a result on the same layouts.
 
 At commit f7d2c4c, whose later commits change documents and run records
 only, the sign-off of both revisions ran again with ``--release`` on this
@@ -520,3 +521,31 @@ coverage, mutant and netlist runs include the signed-table case in
 ``runs/signoff.csv`` was not recorded again, because the sign-off refuses
 ``--record`` in a run with the release bars, and holds release 1.1's
 figures, which both runs matched within 2%.
+
+Run RECORD: recorded figures and the kit's extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At commit e165803 (the RTL, tests and flow of f7d2c4c; later commits
+change documents and run records only), in two fresh clones beside the
+locked limits, each with its ``build`` a link to CLEAN's build and an
+empty HOME, the sign-off ran every check without the release bars and
+with ``--record`` on CLEAN's final layouts: ``signoff run
+signoff/proustite_cpe.toml -j 8 --record`` on CPUs 7 to 14 and
+``signoff run signoff/proustite_cpe_eco.toml -j 7 --record`` on CPUs 0 to
+6, from 03:18 to 05:03 on 2026-12-28. Each clone wrote its own
+revision's rows, and ``runs/signoff.csv`` holds the base rows of the
+first and the ECO revision's rows of the second::
+
+  PASS  drc          3 of 3 items passed, 6092 s
+  SIGNOFF PASS proustite_cpe: 30 passed; not applicable: frozen, levels, faults, record
+  PASS  drc          3 of 3 items passed, 6256 s
+  SIGNOFF PASS proustite_cpe_eco: 31 passed; not applicable: levels, faults, record
+
+The DRC check ran 862 KLayout rules on each GDS, the extra ones included,
+with 0 markers, and found 0 shapes missing from the GDS and 0 cells that
+differ from the database. Every other check passed as in CLEAN and
+RESIGN, the bench (16 of 16 items), gatesim (24 of 24) and mutants (one
+survivor, the inverted ``HORNER`` match in the peak search) included. The
+figures now recorded are release 1.2's: setup +0.253142 and +0.252934 ns,
+hold +0.104348 and +0.106426 ns, power 35.6826 and 36.1152 mW, cell area
+822,292 and 824,875 um2, 21,657 timed endpoints.

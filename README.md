@@ -141,13 +141,14 @@ path of every port group in both revisions.
 | equivalence, crossings | clean | final netlist equal to the synthesized one and to the RTL; crossings pass | the same |
 | routing, antennas | clean | no overflow, 0 router and 0 antenna violations | 0 router and 0 antenna violations |
 | DRC, LVS | clean | DRC 0 markers, LVS clean | DRC 0 markers, LVS clean |
-| kit's extra DRC rules | clean (left out under the release bars for over 10,000 cells) | not run to the end on the layouts of 1.2 (stopped unfinished); 0 markers of 862 rules on release 1.1's | the same |
+| kit's extra DRC rules | clean (left out under the release bars for over 10,000 cells) | 0 markers of 862 rules (run RECORD) | 0 markers of 862 rules |
 | scan | 8 chains, flushed on the final netlist | 8 chains, 4,698 flops flushed | 8 chains, 4,698 flops flushed |
 | four-state | no control output unknown after reset | none, on the RTL and on the final netlist | none on the final netlist |
 | tie cells | at most 8 loads within 25 um (45 um after legalization) | 1,484 ties, every load within 34.96 um | the same |
 | hand-off SDCs | port slacks within 0.1 ps of the source SDC's, each mode at each corner | every slack equal (0.000 ps) | every slack equal |
 
-Every figure is from run CLEAN, except the outline (FREEZE):
+Every figure is from run CLEAN, except the outline (FREEZE) and the kit's
+extra DRC rules (RECORD):
 
 - CLEAN: `make signoff` in a clean clone of commit b7f5c61 beside the
   locked limits, with an empty HOME, on this machine's 15 CPUs (the base's
@@ -162,10 +163,15 @@ Every figure is from run CLEAN, except the outline (FREEZE):
   00:34 to 01:12 on 2026-12-28. It ran the bench with the signed-table
   case and the configuration starts on the RTL (16 of 16 items) and on
   both final netlists (24 of 24 items each), and both runs ended with
-  SIGNOFF PASS, the record check passing 20 of 20 items each. `runs/signoff.csv` still holds the
-  figures of release 1.1, which CLEAN and RESIGN matched within 2%; the
-  sign-off refuses `--record` in a release run, and no separate recording
-  run was made.
+  SIGNOFF PASS, the record check passing 20 of 20 items each, against
+  the figures of release 1.1.
+- RECORD: at commit e165803 (the RTL, tests and flow of f7d2c4c),
+  `signoff run` of both configurations with `--record` and without the
+  release bars on CLEAN's layouts, side by side on 8 and 7 threads, from
+  03:18 to 05:03 on 2026-12-28. Both ended with SIGNOFF PASS; DRC ran the
+  kit's 862 rules, the extra ones included, with 0 markers on both GDS.
+  It wrote release 1.2's figures into `runs/signoff.csv` (the sign-off
+  refuses `--record` in a release run).
 - FREEZE: the outline derived from the first route's area, `doc/plan.rst`
   (section RTL freeze and outline).
 - CI: `.ci/run` passed in a clean clone of commit f7d2c4c, with an empty
@@ -201,11 +207,6 @@ Closure with margin rests on these changes, each with its record in
   that needs more of the 10 ns period on them must give the block more
   than 5.5 ns, or have the ECO add a pipeline register, which the frozen
   logic forbids.
-- The kit's extra DRC rules (862, left out under the release bars) were
-  not run to the end on the layouts of release 1.2: `signoff run CONFIG
-  --only drc` was started on both after RESIGN and stopped unfinished
-  after an hour, so it gives no result. On release 1.1's layouts they gave
-  0 markers.
 - The crossing repair rests on each reset tree's delay being under one
   period, which the sign-off's recovery checks bound, and on the bench of
   `cpe_ring_sync` alone (`make ring-sync-race`), which models the reset's
