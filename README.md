@@ -174,10 +174,9 @@ extra DRC rules (RECORD):
   refuses `--record` in a release run).
 - FREEZE: the outline derived from the first route's area, `doc/plan.rst`
   (section RTL freeze and outline).
-- CI: `.ci/run` passed in a clean clone of commit f7d2c4c, with an empty
-  HOME, in 3,000 s at low priority while RESIGN and other sign-off runs
-  shared the 15 CPUs. The commits after f7d2c4c change documents and run
-  records only.
+- CI: `.ci/run` passed in a clean clone of commit 6687958, with an empty
+  HOME, in 2,804 s at low priority while RECORD shared the 15 CPUs. The
+  commits after f7d2c4c change documents and run records only.
 
 Closure with margin rests on these changes, each with its record in
 `runs/`:
