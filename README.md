@@ -34,7 +34,10 @@ the build does not run. At commit f7d2c4c, whose tests are final, the
 sign-off of both revisions ran again with `--release` on CLEAN's layouts
 (run RESIGN), so that its bench, coverage, mutant and netlist runs include
 the new tests. The commits after f7d2c4c change documents and run records
-only.
+only: the documents now bound each half of an octant table word to
+-32,767 to +32,767, for which every twiddle product fits in 16 bits, and
+the sign-off without the release bars on the same layouts (run RECORD)
+ran the kit's extra DRC rules and recorded release 1.2's figures.
 
 Release 1.1 is commit 97fd0a8 (the power and area recovery,
 `runs/power_recovery.rst`) and release 1.0 is commit d3e0e45. Each stays
